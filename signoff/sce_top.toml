@@ -24,8 +24,13 @@ gds   = "build/flow_top/results/asap7/sce_top/$top_variant/6_final.gds"
 # Macros
 # ----------------------------------------------------------------------
 
+# The SRAMs inside the partitions are drawn from the same run-time abstract
+# that the partition was laid out with (see signoff/sce_part.toml), so that
+# their M4 supply bars, on which the partition's SRAM grid lands its vias,
+# count as metal in the top's layout as they do in the partition's.
 [[macro]]
 name  = "fakeram_256x128"
+lef   = "build/flow/sce_part/macros/fakeram_256x128.lef"
 model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
