@@ -225,10 +225,32 @@ check-ir-top:
 	  --top-out $(CHECKS_TOP_OUT) --part-out $(CHECKS_PART_OUT) --work $(CHECKS_WORK)/ir_top
 
 # ----------------------------------------------------------------------
+# Top DRC markers on the SRAMs' pins
+# ----------------------------------------------------------------------
+
+# Stands in for the top's sign-off drc item (signoff/pending): at the top
+# the deck reads the SRAM cells inside the partition's GDS as empty, while
+# the partition's own run takes them as their LEF pins. The check passes
+# only if every M4.W.3 marker of the top's whole run lies on an SRAM's M4
+# pin metal; tests/cases/drc_sram_bars holds the inputs on which it fails.
+DRC_TOP_DB    ?= $(firstword $(wildcard $(CHECKS_TOP_ECO).odb $(CHECKS_TOP_RESULTS)/6_final.odb))
+DRC_PART_DB   ?= $(firstword $(wildcard $(CHECKS_PART_ECO).odb $(CHECKS_PART_RESULTS)/6_final.odb))
+DRC_SRAM_LEF  ?= $(CHECKS_ROOT)/build/flow/sce_part/macros/fakeram_256x128.lef
+DRC_MARKERS   ?= $(CHECKS_TOP_OUT)/drc/violations.txt
+
+.PHONY: check-drc-top
+
+check-drc-top:
+	@test -n "$(DRC_TOP_DB)" && test -n "$(DRC_PART_DB)" || \
+	  { echo "FAIL     inputs         no routed top or partition database"; echo "TOP DRC SRAM BARS FAIL"; exit 1; }
+	@openroad -exit -no_init -no_splash -threads 1 -python $(CHECKS_ROOT)/scripts/top_drc_sram_bars.py \
+	  --top-db $(DRC_TOP_DB) --part-db $(DRC_PART_DB) --sram-lef $(DRC_SRAM_LEF) --violations $(DRC_MARKERS)
+
+# ----------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------
 
-OWN_CHECKS = check-xprop check-scan check-vt check-bist check-flat check-ir-top check-ir check-floorplan
+OWN_CHECKS = check-xprop check-scan check-vt check-bist check-flat check-ir-top check-ir check-floorplan check-drc-top
 
 check-own:
 	@failed=""; \

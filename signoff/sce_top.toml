@@ -24,10 +24,10 @@ gds   = "build/flow_top/results/asap7/sce_top/$top_variant/6_final.gds"
 # Macros
 # ----------------------------------------------------------------------
 
-# The SRAMs inside the partitions are drawn from the same run-time abstract
-# that the partition was laid out with (see signoff/sce_part.toml), so that
-# their M4 supply bars, on which the partition's SRAM grid lands its vias,
-# count as metal in the top's layout as they do in the partition's.
+# The SRAMs inside the partitions name the same run-time abstract that the
+# partition was laid out with (see signoff/sce_part.toml). The top's drc
+# still reads their cells in the partition's GDS as empty, with or without
+# it (run of 2026-12-26: 3,853 M4.W.3 markers either way; signoff/pending).
 [[macro]]
 name  = "fakeram_256x128"
 lef   = "build/flow/sce_part/macros/fakeram_256x128.lef"
