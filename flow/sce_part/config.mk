@@ -100,15 +100,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Flat timing at the top reads hold inside the block 4 to 6 ps worse than
-# the block alone, and in run 018 the worst endpoint lost 10.4 ps from the
-# global route's repair to sign-off (-0.43 ps at FF), so hold is repaired
-# to 15 ps here.
-export HOLD_SLACK_MARGIN      = 15
+# the block alone, so hold is repaired to 10 ps here.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
-
-# Slew is repaired 20% below the limit: in run 018, 11 pins that met it on
-# global-route parasitics were up to 365 ps at SS after routing (limit 320).
-export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------
 # Routing
