@@ -61,7 +61,11 @@ rtl           open     1,161 of 6,324 registers unproved by name pairing,
 mutants       pass
 drc           fail     M4.W.3: 3,853 markers in the 465 of 2,325 windows
                        drawn, all 60 sampled on the M4 enclosure of the
-                       grid's M2-to-M5 stacked via ``VIA_VIA45_5_1_58_58``
+                       stacked via ``VIA_VIA45_5_1_58_58``, first taken for
+                       the top grid's M2-to-M5 via; it is the partition's
+                       SRAM grid via, which lands on the SRAMs' M4 supply
+                       bars (corrected after run
+                       112, see run 113 and ``make check-drc-top``)
 levels        open     the partition's run ends OPEN, not PASS
 ============  =======  ===================================================
 

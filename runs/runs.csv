@@ -32,3 +32,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-26,sce_part,eco,-96.5,,3.9,,0,,"run 019's edits with every signal net routed again (7 passes, 51 min): clean, but flow setup -96.5 ps and slew 534.5 ps on the new slew buffers' nets; not used"
 111,2026-12-26,sce_top,eco,5.4,,5.0,,457,,"mesh straps; func, shift and mbist sessions on sign-off extraction met +5 ps (flow); route of the changes stuck at 457 violations in the spine's south end; final top is run 110 with the mesh alone"
 112,2026-12-26,sce_top,signoff,-40.4,-504,-10.5,0,3853,4985,"final top (run 110 with the mesh) and partition run 018: whole signoff FAIL on equiv, drc (M4.W.3 at the grid's M2-M5 vias), slack, clocks, electrical; ir, rtl, levels open; 46 min"
+021,2026-12-26,sce_part,signoff,0.58,0,7.9,0,0,6269,"port registers moved on a trial global route, hold margin 15 ps, slew margin 20% (commit ff471b6): hold met, port skew 47.3 ps (one register), 10 slew pins, IR 0.844%; SIGNOFF FAIL; flow taken back"
+022,2026-12-26,sce_part,signoff,18.9,0,-0.43,0,0,6146,"partition part of make signoff in one piece (run 113), commit 9543f81: same figures as run 018; SIGNOFF OPEN"
+113,2026-12-26,sce_top,signoff,-38.6,-261,-11.9,0,3853,4952,"make signoff in one piece from a clean clone at commit 9543f81, top on the routed partition's views; 8 passes (64 min); whole signoff FAIL (hold at TT and SS outside the row), 65 min"
