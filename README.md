@@ -49,12 +49,12 @@ with 5% OCV; flow figures are the flow's own estimates.
 | partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,626 synthesized, 46,408 placed | run 018 |
 | top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,519 synthesized (partitions aside), 36,857 instances routed | run 113 |
 | partition strip | about 5:1 at 47% | 340.2 x 68.04 um, 5.00:1, 51.6% routed with the SRAMs | run 018 |
-| SLVT share | at most 32% of cells | partition 18.12%, top 23.08% | `make check-vt` on the final databases |
-| scan chains | one clock each, flushed | partition 4 chains of 1,284/1,284/1,284/1,285; top 16 chains (14 of 2,997 to 2,999 flops through the partitions, 5,137 and 252), all flushed on the final databases | `make check-scan` |
+| SLVT share | at most 32% of cells | partition 18.12%, top 23.29% | `make check-vt` in run 113 |
+| scan chains | one clock each, flushed | partition 4 chains of 1,284/1,284/1,284/1,285; top 16 chains (14 of 2,997 to 2,999 flops through the partitions, 5,137 and 252), all flushed | `make check-scan` in run 113 |
 | channels between strips | at most 10 um, no cells | 6.84 um | run 101 |
-| routing layers | partition M1 to M6, top M1 to M7 | both routed with 0 router markers | runs 018 and 110 (run 111 adds M8 and M9 straps alone) |
+| routing layers | partition M1 to M6, top M1 to M7 | both routed with 0 router markers | runs 018 and 113 (`make top-eco` adds M8 and M9 straps alone) |
 | power at the workload | (for IR) | partition 42.3 mW, top 348.1 mW with its partitions | runs 018 and 113 |
-X
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.704%; top 1.457% VDD and 1.467% VSS from `make check-ir-top` (signoff's own item reads 7.18% and 8.99%, a `tool:` row) | run 018, `make check-ir-top` in run 113 |
 | LVS, DRC, equivalence, gatesim | pass | partition pass; top LVS and gatesim pass, DRC fails on 3,853 M4.W.3 markers, all on the partitions' SRAM pin metal, which the top's deck reads as empty (a `tool:` row; `make check-drc-top` stands in and passes); equivalence fails only on the 15 stitched partition `scan_in` pins (listed) | run 018, run 113 |
 
 ## Status
