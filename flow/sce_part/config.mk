@@ -68,7 +68,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/sce_part_macros.tcl
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
 export PDN_TCL             = $(FLOW_SCRIPTS)/sce_part_pdn.tcl
-export POST_PDN_TCL        = $(FLOW_SCRIPTS)/sce_part_pins.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/sce_part_pdn_vias.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
