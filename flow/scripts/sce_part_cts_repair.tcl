@@ -142,6 +142,168 @@ set_placement_padding -instances [get_cells $padded_buffers] -left 8 -right 8
 puts "Clock buffers padded: [llength $padded_buffers]"
 
 # ----------------------------------------------------------------------
+# Trunk buffers beside the M5 straps
+# ----------------------------------------------------------------------
+
+# A trunk buffer carries the current of the tree below it, and the M1 and
+# M2 rails under it reach an M5 strap only every 10.8 um. In runs 021 to
+# 024 the worst IR drop lay under two trunk buffers stacked in the top two
+# rows, which share the rail between them. Each buffer that drives another
+# tree buffer is moved beside the nearest pair of M5
+# supply straps, at least four rows from the core's edge, and never onto
+# the rows next to another trunk buffer. The straps are read from the grid.
+proc tree_cell {inst} {
+  return [regexp {^(BUF|INV|CLKBUF|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+proc trunk_buffers {block} {
+  set pending {}
+  foreach port_name {clk pclk} {
+    set port [$block findBTerm $port_name]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      lappend pending [$port getNet]
+    }
+  }
+  set seen [dict create]
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    set feeds_tree 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![tree_cell $inst]} {
+        continue
+      }
+      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        set feeds_tree 1
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$feeds_tree && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend trunks [$driver getInst]
+    }
+  }
+  return $trunks
+}
+
+proc strap_columns {block net_name layer_name} {
+  set columns {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend columns [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+    }
+  }
+  return $columns
+}
+
+proc nearest_column {columns x y} {
+  set best ""
+  foreach column $columns {
+    lassign $column column_x y_min y_max
+    if {$y < $y_min || $y > $y_max} {
+      continue
+    }
+    if {$best eq "" || abs($column_x - $x) < abs($best - $x)} {
+      set best $column_x
+    }
+  }
+  return $best
+}
+
+proc row_at {block x_min x_max y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x_min && [$box xMax] >= $x_max} {
+      return $row
+    }
+  }
+  return ""
+}
+
+set power_columns  [strap_columns $block VDD M5]
+set ground_columns [strap_columns $block VSS M5]
+set core           [$block getCoreArea]
+set row_height     [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width     [[[lindex [$block getRows] 0] getSite] getWidth]
+set lowest_row     [expr {[$core yMin] + 4 * $row_height}]
+set highest_row    [expr {[$core yMax] - 5 * $row_height}]
+set column_reach   [ord::microns_to_dbu 6.0]
+set trunk_places   {}
+set trunk_insts    {}
+set trunk_moved    0
+set trunk_kept     0
+
+foreach inst [trunk_buffers $block] {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set y [expr {min(max($y, $lowest_row), $highest_row)}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  set power_x [nearest_column $power_columns [expr {$x + $width / 2}] $y]
+  if {$power_x eq "" || abs($power_x - $x - $width / 2) > $column_reach} {
+    incr trunk_kept
+    continue
+  }
+  set ground_x [nearest_column $ground_columns $power_x $y]
+  if {$ground_x eq "" || abs($ground_x - $power_x) > $column_reach / 10} {
+    set ground_x $power_x
+  }
+  set centre [expr {($power_x + $ground_x) / 2}]
+  set target_x [expr {$centre - $width / 2}]
+  set target_x [expr {[$core xMin] + round(double($target_x - [$core xMin]) / $site_width) * $site_width}]
+
+  set placed 0
+  foreach step {0 2 -2 4 -4 6 -6 8 -8} {
+    set target_y [expr {$y + $step * $row_height}]
+    if {$target_y < $lowest_row || $target_y > $highest_row} {
+      continue
+    }
+    set clash 0
+    foreach place $trunk_places {
+      lassign $place other_x other_y other_width
+      if {abs($other_y - $target_y) <= $row_height
+          && $other_x < $target_x + $width + 4 * $site_width
+          && $target_x < $other_x + $other_width + 4 * $site_width} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash || [row_at $block $target_x [expr {$target_x + $width}] $target_y] eq ""} {
+      continue
+    }
+    set orient [[row_at $block $target_x [expr {$target_x + $width}] $target_y] getOrient]
+    $inst setOrient $orient
+    $inst setLocation $target_x $target_y
+    $inst setPlacementStatus FIRM
+    lappend trunk_places [list $target_x $target_y $width]
+    lappend trunk_insts $inst
+    incr trunk_moved
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    incr trunk_kept
+  }
+}
+puts "Trunk buffers: $trunk_moved beside M5 straps, $trunk_kept left where the tree put them"
+detailed_placement
+foreach inst $trunk_insts {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
 # Clock sinks far from their leaf
 # ----------------------------------------------------------------------
 

@@ -149,46 +149,6 @@ proc repair_setup_by_vt {setup_target hold_floor max_rounds} {
 
 repair_setup_by_vt $setup_target $hold_floor $max_rounds
 
-# ----------------------------------------------------------------------
-# IR relief at the north edge
-# ----------------------------------------------------------------------
-
-# Sign-off's static drop of run 023 read 0.808% VDD against 0.8% (5.65 mV)
-# at clkbuf_2_3__f_clk_regs (127.0, 67.5 um). That buffer and the one that
-# drives it, clkbuf_1_1_0_clk_regs, sit one above the other in the two
-# top rows and draw 18.0 and 12.5 uW of the 90.5 uW within 12 um of them
-# (signoff's power/instances.tsv); run 021 read 0.844% at the same spot.
-# Both take the R flavour of BUFx12, which sign-off read at 0.762% VDD
-# (signoff run --only power,ir on the swapped database), and setup, hold,
-# port skew and slew still passed (--only slack,clocks,electrical). The
-# swap is kept only if setup and hold stay where this script holds them.
-# A missing buffer fails the step: the names are those of this tree.
-set ir_relief_buffers {clkbuf_1_1_0_clk_regs clkbuf_2_3__f_clk_regs}
-set block [ord::get_db_block]
-set relief_setup [expr {min(0.0, [worst_setup])}]
-set relieved {}
-foreach name $ir_relief_buffers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "VT ECO: IR relief buffer $name not found"
-  }
-  set old_master [[$inst getMaster] getName]
-  set cell [get_cells $name]
-  replace_cell $cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_R] 0]
-  lappend relieved [list $cell $old_master]
-}
-if {[worst_setup] >= $relief_setup && [worst_hold] >= $hold_floor} {
-  puts "VT ECO: IR relief, [llength $relieved] clock buffers to BUFx12_ASAP7_75t_R,\
-        setup [format %.2f [worst_setup]] ps, hold [format %.2f [worst_hold]] ps"
-} else {
-  puts "VT ECO: IR relief undone, setup [format %.2f [worst_setup]] ps, hold [format %.2f [worst_hold]] ps"
-  foreach entry $relieved {
-    lassign $entry cell old_master
-    replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
-  }
-}
-repair_setup_by_vt $setup_target $hold_floor $max_rounds
-
 puts "VT ECO: end, setup [format %.2f [worst_setup]] ps, hold [format %.2f [worst_hold]] ps"
 report_tns
 report_worst_slack -max
