@@ -70,6 +70,89 @@ if {$corner eq "slow"} {
 }
 
 # ----------------------------------------------------------------------
+# Supply pins in pieces
+# ----------------------------------------------------------------------
+
+# Sign-off feeds a block at the middle of each supply pin rectangle, so a
+# 340 um M6 strap written as one rectangle takes the partition's current at
+# one point. In the block it enters the strap at every via down to M5 or to
+# an SRAM's bars. Each strap is written as abutting pieces of the same
+# metal, cut halfway between those vias, so that the middle of each piece
+# lies on one of them.
+proc strap_vias {block net_name} {
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+      if {[[$via getTopLayer] getName] eq "M6"} {
+        lassign [$sbox getViaXY] x y
+        lappend vias [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+  }
+  return $vias
+}
+
+proc strap_pieces {vias x_min y_min x_max y_max} {
+  set columns {}
+  foreach via $vias {
+    lassign $via x y
+    if {$y > $y_min && $y < $y_max && $x > $x_min && $x < $x_max} {
+      lappend columns $x
+    }
+  }
+  set columns [lsort -real -unique $columns]
+  set cuts [list $x_min]
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    lappend cuts [format %.3f [expr {([lindex $columns $i-1] + [lindex $columns $i]) / 2.0}]]
+  }
+  lappend cuts $x_max
+  set pieces {}
+  for {set i 1} {$i < [llength $cuts]} {incr i} {
+    if {[lindex $cuts $i] > [lindex $cuts $i-1]} {
+      lappend pieces [list [lindex $cuts $i-1] $y_min [lindex $cuts $i] $y_max]
+    }
+  }
+  return $pieces
+}
+
+if {$corner eq "slow"} {
+  set lef_file [open $abstract_dir/sce_part.lef]
+  set lines [split [read $lef_file] "\n"]
+  close $lef_file
+  set vias [dict create VDD [strap_vias $block VDD] VSS [strap_vias $block VSS]]
+  set pin ""
+  set layer ""
+  set pieces_written 0
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {[dict exists $vias $pin] && $layer eq "M6"
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x_min y_min x_max y_max]} {
+      foreach piece [strap_pieces [dict get $vias $pin] $x_min $y_min $x_max $y_max] {
+        lappend output "${indent}RECT  [join $piece { }] ;"
+        incr pieces_written
+      }
+      continue
+    }
+    lappend output $line
+  }
+  set lef_file [open $abstract_dir/sce_part.lef w]
+  puts -nonewline $lef_file [join $output "\n"]
+  close $lef_file
+  puts "Abstract: supply straps written as $pieces_written pieces"
+}
+
+# ----------------------------------------------------------------------
 # Copy for the top's clock tree
 # ----------------------------------------------------------------------
 
