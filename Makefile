@@ -98,20 +98,39 @@ ci:
 # eco), which the top, the sign-off runs and the own checks take. Every
 # sign-off run and own check is run even after one fails, and the summary
 # gives each verdict and its time.
-SIGNOFF_SUMMARY = build/signoff_summary.txt
+#
+# Steps that share no input run side by side: the partition's sign-off run
+# beside the top's build, and the top's sign-off run beside the own checks
+# that read no sign-off output. The thread counts are pinned so that a run
+# repeats exactly.
+SIGNOFF_SUMMARY  = build/signoff_summary.txt
+SIGNOFF_PART_JOBS ?= 6
+FLOW_CORES_SIGNOFF ?= 14
+TOP_CORES_SIGNOFF  ?= 8
+OWN_CHECKS_EARLY = check-xprop check-scan check-vt check-bist check-floorplan
+OWN_CHECKS_LATE  = check-flat check-ir-top check-ir check-drc-top
 
 signoff:
 	@mkdir -p build; : > $(SIGNOFF_SUMMARY); status=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
-	  if "$$@"; then verdict=done; else verdict=FAILED; status=1; fi; \
-	  echo "$$name: $$verdict in $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_SUMMARY); }; \
-	step part-build $(MAKE) part-final; \
-	step part-eco   $(MAKE) part-eco; \
-	step top-views  $(MAKE) top-abstract; \
-	step top-build  $(MAKE) top-final; \
-	step top-eco    $(MAKE) top-eco; \
-	$(MAKE) signoff-levels || status=1; \
-	step own-checks $(MAKE) check-own; \
+	  if "$$@"; then verdict=done; else verdict=FAILED; fi; \
+	  echo "$$name: $$verdict in $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_SUMMARY); \
+	  test $$verdict = done; }; \
+	level() { start=$$(date +%s); \
+	  $(SIGNOFF) run signoff/$$1.toml -j $$2 > build/signoff_$$1.log 2>&1; result=$$?; \
+	  echo "signoff $$1: $$(tail -1 build/signoff_$$1.log) in $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_SUMMARY); \
+	  return $$result; }; \
+	step part-build $(MAKE) part-final FLOW_CORES=$(FLOW_CORES_SIGNOFF) || status=1; \
+	step part-eco   $(MAKE) part-eco FLOW_CORES=$(FLOW_CORES_SIGNOFF) || status=1; \
+	step top-views  $(MAKE) top-abstract TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
+	level sce_part $(SIGNOFF_PART_JOBS) & part_signoff=$$!; \
+	step top-build  $(MAKE) top-final TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
+	step top-eco    $(MAKE) top-eco TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
+	wait $$part_signoff || status=1; \
+	level sce_top $(TOP_CORES_SIGNOFF) & top_signoff=$$!; \
+	step own-checks-early $(MAKE) check-own OWN_CHECKS="$(OWN_CHECKS_EARLY)" || status=1; \
+	wait $$top_signoff || status=1; \
+	step own-checks-late $(MAKE) check-own OWN_CHECKS="$(OWN_CHECKS_LATE)" || status=1; \
 	exit $$status
 
 signoff-levels:
