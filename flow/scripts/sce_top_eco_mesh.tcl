@@ -9,6 +9,10 @@
 # to 1.2%, so the bump mesh was the cause. Four straps beside each mesh
 # strap, 3.2 and 6.4 um off its centre, and two VSS straps along the south
 # edge, where no VSS bump line lies below y = 50 um, brought it to 1.5%.
+# The worst VDD drop then lay in the AXI read-data cells on the bottom rows
+# of the spine (1.503% at 354.5, 6.5 um in run 116, 94% of the limit), 12 um
+# below the lowest VDD strap. Two VDD straps along the south edge above the
+# VSS pair took it to 1.199% on the same database (top_ir.py).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE) 6_final.sdc
 source $::env(PROJECT_ROOT)/flow/scripts/sce_top_mesh.tcl
@@ -16,7 +20,8 @@ source $::env(PROJECT_ROOT)/flow/scripts/sce_top_mesh.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set offsets [lmap offset {-6.4 -3.2 3.2 6.4} { expr {round($offset * $dbu)} }]
-set south   [lmap y {1.7 4.9} { expr {round($y * $dbu)} }]
-mesh_add $block $offsets [dict create VSS $south]
+set south_ground [lmap y {1.7 4.9} { expr {round($y * $dbu)} }]
+set south_power  [lmap y {8.1 11.3} { expr {round($y * $dbu)} }]
+mesh_add $block $offsets [dict create VSS $south_ground VDD $south_power]
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)
