@@ -247,10 +247,32 @@ check-drc-top:
 	  --top-db $(DRC_TOP_DB) --part-db $(DRC_PART_DB) --sram-lef $(DRC_SRAM_LEF) --violations $(DRC_MARKERS)
 
 # ----------------------------------------------------------------------
+# Partition metal inside the SRAMs
+# ----------------------------------------------------------------------
+
+# The run-time SRAM abstract opens a 96 nm strip of M4 along each pin edge
+# that the kit's abstract obstructs, so a real memory must keep it free.
+# The check holds the routed partition to landings on the SRAMs' own pins
+# on every layer that the kit obstructs. tests/cases/sram_strip writes the
+# copies on which it fails.
+STRIP_PART_DB ?= $(firstword $(wildcard $(CHECKS_PART_ECO).odb $(CHECKS_PART_RESULTS)/6_final.odb))
+STRIP_KIT_LEF ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: check-sram-strip
+
+check-sram-strip:
+	@test -n "$(STRIP_PART_DB)" || { echo "FAIL     inputs         no routed partition in $(CHECKS_PART_RESULTS)"; \
+	  echo "SRAM STRIP FAIL"; exit 1; }
+	@openroad -exit -no_init -no_splash -threads 1 -python $(CHECKS_ROOT)/scripts/check_sram_strip.py \
+	  --db $(STRIP_PART_DB) --kit-lef $(STRIP_KIT_LEF) || { status=$$?; \
+	  test $$status -eq 1 || echo "SRAM STRIP FAIL (OpenROAD ended with status $$status)"; exit 1; }
+
+# ----------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------
 
-OWN_CHECKS = check-xprop check-scan check-vt check-bist check-flat check-ir-top check-ir check-floorplan check-drc-top
+OWN_CHECKS = check-xprop check-scan check-vt check-bist check-flat check-ir-top check-ir check-floorplan check-drc-top \
+             check-sram-strip
 
 check-own:
 	@failed=""; \
