@@ -200,38 +200,92 @@ ci-top-synth: top-synth
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Both levels' layouts, abstracts, timing views, netlists, parasitics and
-# constraints are collected from the routed databases of the checkout.
-HANDOFF = $(TOP_ROOT)/build/handoff
+# Every view comes from the final databases, sign-off outputs and own
+# checks that make signoff leaves in build/. Each input folder can be
+# named on the command line to collect the views of another build, and
+# nothing is written outside HANDOFF and HANDOFF_WORK.
+HANDOFF            ?= $(TOP_ROOT)/build/handoff
+HANDOFF_WORK       ?= $(TOP_ROOT)/build/handoff_work
+HANDOFF_TOP_FINAL  ?= $(TOP_ECO_RESULTS)
+HANDOFF_PART_FINAL ?= $(TOP_ROOT)/build/flow/sce_part/results/asap7/sce_part/eco
+HANDOFF_ABSTRACT   ?= $(TOP_ABSTRACT)
+HANDOFF_SRAM_LEF   ?= $(TOP_ROOT)/build/flow/sce_part/macros/fakeram_256x128.lef
+HANDOFF_PART_OUT   ?= $(TOP_ROOT)/build/signoff/sce_part
+HANDOFF_TOP_OUT    ?= $(TOP_ROOT)/build/signoff/sce_top
+HANDOFF_CHECKS     ?= $(TOP_ROOT)/build/checks
+
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift mbist
+HANDOFF_LEVELS  = sce_part=$(HANDOFF_PART_OUT) sce_top=$(HANDOFF_TOP_OUT)
+
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_TOP_FINAL)/6_final.,odb spef gds v) \
+                 $(addprefix $(HANDOFF_PART_FINAL)/6_final.,gds v) \
+                 $(addprefix $(HANDOFF_ABSTRACT)/sce_part,.lef _slow.lib _typ.lib _fast.lib _slow_tree.lib _fast_tree.lib) \
+                 $(HANDOFF_SRAM_LEF) \
+                 $(foreach out,$(HANDOFF_PART_OUT) $(HANDOFF_TOP_OUT),$(out)/report.json \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(out)/parasitics/$(corner).spef \
+                     $(foreach mode,$(HANDOFF_MODES),$(addprefix $(out)/timing/$(mode)/$(corner)/,effective.sdc setup.rpt hold.rpt)))) \
+                 $(foreach level,sce_part sce_top,$(HANDOFF_CHECKS)/ir/$(level)_VDD.png $(HANDOFF_CHECKS)/ir/$(level)_VSS.png) \
+                 $(addprefix $(HANDOFF_CHECKS)/bist/netlist-,none.log stuck.log coupling.log)
 
 .PHONY: handoff
 
 handoff:
-	@for file in $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_PART_GDS) \
-	             $(TOP_ABSTRACT)/sce_part.lef; do \
-	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
-	done
-	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; \
+	for test in mbist tap; do \
+	  ls $(HANDOFF_TOP_OUT)/gatesim/final/run.test=$$test*.log > /dev/null 2>&1 || \
+	    { echo "handoff: no gate-level $$test simulation in $(HANDOFF_TOP_OUT)/gatesim/final"; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: stopped, make signoff leaves these inputs"; exit 1; fi
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc timing ir sim/gatesim sim/bist_faults signoff)
+
+# Top abstract and timing views
 	for corner in slow fast; do \
 	  $(TOP_ORFS) run FLOW_VARIANT=eco \
+	    WORK_HOME=$(HANDOFF_WORK) \
+	    RESULTS_DIR=$(HANDOFF_TOP_FINAL) \
+	    PART_ABSTRACT=$(HANDOFF_ABSTRACT) \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/sce_top_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(HANDOFF)/lib || exit 1; \
+	    VIEW_DIR=$(HANDOFF)/lib > /dev/null || \
+	    { echo "handoff: no $$corner view of sce_top, see $(HANDOFF_WORK)/logs"; exit 1; }; \
 	done
+	test -s $(HANDOFF)/lib/sce_top_slow.lib && test -s $(HANDOFF)/lib/sce_top_fast.lib && test -s $(HANDOFF)/lib/sce_top.lef
 	mv $(HANDOFF)/lib/sce_top.lef $(HANDOFF)/lef/
-	cp $(TOP_ABSTRACT)/sce_part.lef $(HANDOFF)/lef/
-	cp $(TOP_ABSTRACT)/sce_part_slow.lib $(TOP_ABSTRACT)/sce_part_fast.lib $(HANDOFF)/lib/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/sce_top.gds
-	cp $(TOP_PART_GDS) $(HANDOFF)/gds/sce_part.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/netlist/sce_top.v
-	cp $(dir $(TOP_PART_GDS))6_final.v $(HANDOFF)/netlist/sce_part.v
-	for level in sce_top sce_part; do \
-	  for corner in slow fast; do \
-	    spef=$(TOP_ROOT)/build/signoff/$$level/parasitics/$$corner.spef; \
-	    if [ -s $$spef ]; then cp $$spef $(HANDOFF)/spef/$${level}_$$corner.spef; \
-	    else echo "handoff: no $$corner parasitics of $$level from a sign-off run"; fi; \
+
+# Layout, abstracts and netlists
+	cp $(HANDOFF_TOP_FINAL)/6_final.gds $(HANDOFF)/gds/sce_top.gds
+	cp $(HANDOFF_PART_FINAL)/6_final.gds $(HANDOFF)/gds/sce_part.gds
+	cp $(HANDOFF_ABSTRACT)/sce_part.lef $(HANDOFF_SRAM_LEF) $(HANDOFF)/lef/
+	cp $(addprefix $(HANDOFF_ABSTRACT)/sce_part_,slow.lib typ.lib fast.lib) $(HANDOFF)/lib/
+	cp $(HANDOFF_TOP_FINAL)/6_final.v $(HANDOFF)/netlist/sce_top.v
+	cp $(HANDOFF_PART_FINAL)/6_final.v $(HANDOFF)/netlist/sce_part.v
+
+# Sign-off parasitics, constraints and timing
+	for level in $(HANDOFF_LEVELS); do \
+	  name=$${level%%=*}; out=$${level#*=}; \
+	  cp $$out/report.json $(HANDOFF)/signoff/$${name}_report.json; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $$out/parasitics/$$corner.spef $(HANDOFF)/spef/$${name}_$$corner.spef; \
+	    for mode in $(HANDOFF_MODES); do \
+	      cp $$out/timing/$$mode/$$corner/effective.sdc $(HANDOFF)/sdc/$${name}_$${mode}_$$corner.sdc; \
+	      cp $$out/timing/$$mode/$$corner/setup.rpt $(HANDOFF)/timing/$${name}_$${mode}_$${corner}_setup.rpt; \
+	      cp $$out/timing/$$mode/$$corner/hold.rpt $(HANDOFF)/timing/$${name}_$${mode}_$${corner}_hold.rpt; \
+	    done; \
 	  done; \
 	done
-	cp $(TOP_ROOT)/constraints/sce_top_*.sdc $(TOP_ROOT)/constraints/sce_part_*.sdc $(HANDOFF)/sdc/
-	@echo "handoff: views in $(HANDOFF)"
+
+# IR maps and BIST and TAP simulations
+	cp $(HANDOFF_CHECKS)/ir/sce_part_VDD.png $(HANDOFF_CHECKS)/ir/sce_part_VSS.png \
+	   $(HANDOFF_CHECKS)/ir/sce_top_VDD.png $(HANDOFF_CHECKS)/ir/sce_top_VSS.png $(HANDOFF)/ir/
+	cp $(HANDOFF_TOP_OUT)/gatesim/final/run.test=mbist*.log $(HANDOFF_TOP_OUT)/gatesim/final/run.test=tap*.log \
+	   $(HANDOFF)/sim/gatesim/
+	cp $(HANDOFF_CHECKS)/bist/netlist-*.log $(HANDOFF)/sim/bist_faults/
+
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files, $$(du -sh $(HANDOFF) | cut -f1), in $(HANDOFF)"
