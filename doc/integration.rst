@@ -10,15 +10,15 @@ Bairiki-SCE integration notes
 Bairiki-SCE is delivered as the hardened top ``sce_top`` with eight
 placements of the hardened partition ``sce_part``. The chip connects it to
 one 64-bit LPDDR5X-8533 memory fabric port over AXI4, to its APB register
-fabric, to the chip TAP and to the scan tester. The ports and registers are
-defined in the interface specification, and the design in the
-specification.
+fabric, to the chip TAP and to the scan tester, and feeds it from the
+VDD and VSS bumps above it. The ports and registers are defined in the
+interface specification, and the design in the specification.
 
 1 Clocks
 ========
 
 The three clocks are asynchronous to each other, and the chip need not keep
-any phase relation between them. Their sources are listed below.
+any phase relation between them. Their periods and sources are listed below.
 
 ========  ===========  ===========  ==========================================
 clock     functional   scan shift   source
@@ -31,7 +31,9 @@ clock     functional   scan shift   source
 ========  ===========  ===========  ==========================================
 
 ``clk`` also runs the memory BIST. In scan shift the tester drives ``clk``
-and ``pclk``.
+and ``pclk``. Every clock is timed with 28 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation, so the chip's own jitter and skew
+at the clock ports must fit inside those figures.
 
 2 Resets
 ========
@@ -39,19 +41,68 @@ and ``pclk``.
 The resets ``rst_n``, ``presetn`` and ``trst_n`` are active low and may be
 asserted and released at any time, in any order and overlapping, because
 each is synchronized inside the block. Every clock must run while a reset is
-asserted, and each reset must be held for at least its minimum length
-(interface specification, section 1.1). At power-up the three resets are
-asserted together with the clocks running and may then be released in any
-order. Accesses in the first cycles after a reset behave as the interface
-specification, section 1.2, states.
+asserted. The minimum lengths, set in the interface specification, section
+1.1, are listed below with all three clocks at their nominal periods.
+
+=============  ========  ====================================================
+reset          minimum   what sets it
+=============  ========  ====================================================
+``rst_n``      120 ns    the far ends of its crossings in ``tck`` and
+                         ``pclk``
+``presetn``    40 ns     its own synchronizer and the far end in ``clk``
+``trst_n``     120 ns    its own synchronizer (5 ``tck`` cycles) and the far
+                         end in ``clk``
+=============  ========  ====================================================
+
+At power-up the three resets are asserted together with the clocks running
+and may then be released in any order. Accesses in the first cycles after a
+reset behave as the interface specification, section 1.2, states.
 
 ``rst_n`` is also the ARESETn of the AXI port. The fabric port that serves
-the engine must be reset by the same ``rst_n``, as AXI4 requires, because a W
-beat carries no ID and a burst left open across a core reset would deliver
+the engine must be reset by the same ``rst_n``, as AXI4 requires, because a
+W beat carries no ID and a burst left open across a core reset would deliver
 its remaining beats to the next burst. ``presetn`` belongs with the APB
 fabric and ``trst_n`` with the chip TAP's reset.
 
-3 AXI port
+3 Port budgets
+==============
+
+Each port delay counts from the mean arrival of its clock at the block's
+registers. The delivered constraints express this with a reference register
+(``-reference_pin``) near that mean, so the chip's registers on the other
+side must be clocked at the same insertion delay. The minimum delay is 0
+on every port. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and
+every output with a 5 fF load. The budgets of the top's ports are listed
+below.
+
+==========================================  ========  ======================
+ports                                       clock     input and output delay
+==========================================  ========  ======================
+``m_axi_*``                                 ``clk``   420 ps
+``s_apb_*``, ``irq``                        ``pclk``  3.2 ns
+``tms``, ``tdi``, ``tdo``, ``tdo_en``       ``tck``   10 ns
+``test_mode``, ``scan_en``,                 ``clk``   4 ns in ``shift``,
+``scan_in[14:0]``, ``scan_out[14:0]``                 94 ps otherwise
+``scan_in[15]``, ``scan_out[15]``           ``pclk``  4 ns in ``shift``,
+                                                      94 ps otherwise
+==========================================  ========  ======================
+
+``rst_n``, ``presetn`` and ``trst_n`` are asynchronous. Their paths to the
+reset synchronizers are bounded at 937 ps and have no hold check. Outside
+``shift`` the scan ports carry no traffic and keep a tenth of the core
+period so that they stay constrained.
+
+Every partition port is registered on both sides of the partition edge.
+The partition's budgets, which the top's row stations meet, are listed
+below. They matter only where ``sce_part`` is placed by another top.
+
+==============================  ========  ==============================
+ports                           clock     input and output delay
+==============================  ========  ==============================
+every port but ``clk``          ``clk``   450 ps (min 0)
+==============================  ========  ==============================
+
+4 AXI port
 ==========
 
 The master uses one ID, full-width beats and INCR bursts. It may have
@@ -73,7 +124,7 @@ AXI4 signal                 value
 ``AWREGION``, ``ARREGION``  0 (the AXI4 default)
 ==========================  ===================================================
 
-4 TAP
+5 TAP
 =====
 
 The block contains its own IEEE 1149.1 TAP, reached through the chip's test
@@ -86,14 +137,13 @@ falling edge of ``tck`` and drive the TDO pin from that register. The block's
 falling-edge register to the pin belongs to the chip (specification, section
 8.1). ``tdo`` is 0 whenever ``tdo_en`` is 0.
 
-5 Scan
+6 Scan
 ======
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. Each of the sixteen chains passes through two chains of
-one partition, and the top's own flops are stitched into the same chains
-(specification, section 9.1). The TAP's flops are on no chain. The modes are
-set as listed below.
+``scan_out[15:0]``. Every flop of the ``clk`` and ``pclk`` domains is a
+rising-edge scan flop on a chain of one clock, and the TAP's flops are on no
+chain. The modes are set as listed below.
 
 ==========  =============  ===========  ========================================
 mode        ``test_mode``  ``scan_en``  clocks
@@ -103,10 +153,31 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``mbist``   0              0            ``clk`` at 937 ps
 ==========  =============  ===========  ========================================
 
+The chains, as stitched in the final databases of runs 024 and 115 and
+flushed by ``make check-scan``, are listed below.
+
+===========  ========  ===========  =========================================
+chain        clock     flops        contents, from ``scan_in`` to ``scan_out``
+===========  ========  ===========  =========================================
+t = 0..13    ``clk``   2,997 to     a segment of 429 or 430 top flops, then
+                       2,999        chains 2 (t mod 2) and 2 (t mod 2) + 1 of
+                                    partition t div 2
+14           ``clk``   5,137        the four chains of partition 7
+15           ``pclk``  252          the top's ``pclk`` flops
+===========  ========  ===========  =========================================
+
+Inside each partition the four chains hold 1,284, 1,284, 1,284 and 1,285
+flops. Chain 14 is the longest, so a load or unload takes 5,137 shift
+cycles, 51.4 us at 10 ns. The block has no lockup latches, because no chain
+changes clock or clock edge and the ``shift`` mode meets hold at every
+corner (worst +4.1 ps at FF, run 116). Where the chip joins these chains to
+chains of another clock, including chain 15 to a ``clk`` chain, the lockup
+latch at the joint is the chip's.
+
 The SRAMs are not written while ``scan_en`` is 1, so their contents are not
 covered by scan and are tested by the memory BIST.
 
-6 Memory BIST
+7 Memory BIST
 =============
 
 A BIST run tests all 32 SRAM macros in parallel and can be started over APB
@@ -116,34 +187,222 @@ or from the TAP (interface specification, sections 5 and 6). A run takes the
 contents of every bank, and reports a map of the failing macros. A TAP reset
 aborts a run that the TAP started, and a core reset aborts any run.
 
-7 Power
+8 Power
 =======
+
+8.1 Bumps and grids
+-------------------
 
 VDD and VSS bumps are each placed on a 50 um grid over the whole block, with
 the VSS grid offset by 25 um in x and y, which gives 90 VDD and 70 VSS bumps
 of 16 um over the 749.52 by 300.36 um die (specification, section 10.1).
 Sign-off feeds each rail at points every 2 um along the M9 strap under each
 pad (``signoff/sce_top_bumps.toml``, written by ``scripts/bump_sources.py``).
-The chip's bump map must place bumps at
-these positions, over the block's M8 and M9 meshes. The block's static IR
-limits are counted from the bumps (specification, section 10.2), so any drop
-in the package and bumps is the chip's.
+The chip's bump map must place bumps at these positions.
 
-8 Hand-off views
+The supply path from the bumps to the cells is listed below, from the top
+down.
+
+=====================  ======================================================
+level                  metal
+=====================  ======================================================
+top, M9 and M8         meshes under the bump lines, five 1.6 um straps of the
+                       line's rail on each layer, at the line and 3.2 and
+                       6.4 um to either side
+top, M7                0.544 um straps at a 10.8 um pitch, VDD and VSS
+                       interleaved at 5.4 um, running across the partitions
+                       and dropping onto every crossing with a partition's M6
+                       supply pin through V6 cuts at a 78 nm pitch
+partition, M6          supply pins, 0.288 um straps at a 10.8 um pitch along
+                       the strip
+partition, M5 to M1    M5 straps at 10.8 um, M1 and M2 rails, and M4 to M6
+                       stacks onto the SRAMs' M4 supply bars
+=====================  ======================================================
+
+The partition's abstract writes each M6 strap as abutting pieces cut halfway
+between the vias that take its current down to M5 or to an SRAM's bars. A
+tool that feeds a block at the middle of each supply pin rectangle then
+feeds it where the current enters. The chip must connect the partitions
+only through the top's grid, which the delivered top GDS already contains.
+
+8.2 IR-drop split
+-----------------
+
+The static IR limit is 3% per rail at 1.25 times the power-virus power,
+counted from the bumps, so any drop in the package and bumps is the chip's.
+The drops of the two levels add, and the limit is shared between them as
+listed below with the figures measured at 1.25 times the workload. The
+figures are estimates, because each SRAM is taken at 4 mW.
+
+==============  ========  ==========  ==========  ===========================
+level           limit     VDD         VSS         source
+==============  ========  ==========  ==========  ===========================
+``sce_part``    1.0%      0.95%       0.96%       sign-off's maps, run 024
+``sce_top``     2.0%      1.88%       1.78%       ``make check-ir-top``, run
+                                                  116
+both            3.0%      2.832%      2.738%      ``make check-ir``, run 116
+==============  ========  ==========  ==========  ===========================
+
+At the workload's own power the levels read 0.762% and 0.765% in the
+partition and 1.503% and 1.426% in the top, against 0.8% and 1.6%. The top's
+figure comes from the project's own solver, because sign-off's IR item feeds
+each partition at the middle of its whole-length pin rectangles
+(``signoff/pending``). The maps are in the hand-off (section 9).
+
+9 Hand-off views
 ================
 
-The views below are built from the checkout by ``make handoff``, which
-writes them to ``build/handoff/``. None of them is kept in the repository.
+``make handoff`` collects the views from the final databases, sign-off
+outputs and own checks that ``make signoff`` leaves in ``build/``, and
+writes them to ``build/handoff/``. It stops with a list of every missing
+input and writes nothing in that case. None of the views is kept in the
+repository. The files are listed below with their sizes from the final
+databases of runs 024 and 115 and sign-off runs 024 and 116.
 
-==========  ===================================================================
-view        contents
-==========  ===================================================================
-GDS         ``sce_top`` with the partition layout merged, and ``sce_part``
-LEF         abstracts of ``sce_top`` and ``sce_part``
-Liberty     timing models of ``sce_top`` and ``sce_part`` at the slow and fast
-            corners
-netlist     Verilog netlists of both levels after routing
-SPEF        parasitics of both levels at each corner
-SDC         constraints of both levels in the ``func``, ``shift`` and
-            ``mbist`` modes
-==========  ===================================================================
+====================================  ========  ===========================================
+file                                  size      contents
+====================================  ========  ===========================================
+``gds/sce_top.gds``                   129 MB    top layout with the partition layout
+                                                merged, eight placements of ``sce_part``
+``gds/sce_part.gds``                  65 MB     partition layout. The SRAM cells are
+                                                empty in both, since the PDK has no
+                                                layout of ``fakeram_256x128``
+``lef/sce_top.lef``                   0.2 MB    abstract of the top
+``lef/sce_part.lef``                  0.1 MB    abstract of the partition, as the top
+                                                was built and signed off with it
+``lef/fakeram_256x128.lef``           0.1 MB    the SRAM abstract that the partition was
+                                                routed with (section 10)
+``lib/sce_top_slow.lib``,             1.1 MB    timing models of the top in ``func``
+``lib/sce_top_fast.lib``                        mode, written from the flow's extraction
+``lib/sce_part_slow.lib``,            0.7 MB    timing models of the partition at the
+``_typ.lib``, ``_fast.lib``                     slow, typical and fast corners, as
+                                                sign-off reads them
+``netlist/sce_top.v``                 6.6 MB    final top netlist, partitions as
+                                                ``sce_part`` instances
+``netlist/sce_part.v``                6.8 MB    final partition netlist
+``spef/LEVEL_CORNER.spef``            75 to     sign-off's extraction of each level at
+                                      79 MB     ``SS``, ``TT`` and ``FF``
+``sdc/LEVEL_MODE_CORNER.sdc``         0.3 to    the constraints that sign-off timed in
+                                      0.6 MB    each mode and corner
+``timing/LEVEL_MODE_CORNER_setup``    19 to     sign-off's worst setup and hold paths
+``.rpt``, ``_hold.rpt``               73 kB
+``signoff/LEVEL_report.json``         0.1 MB    sign-off's verdict and figures
+``ir/LEVEL_RAIL.png``                 21 to     static drop of each rail at 1.25 times
+                                      33 kB     the workload, with the feed points
+``sim/gatesim/run.test=mbist*.log``,  0.4 kB    sign-off's MBIST and TAP tests on the
+``run.test=tap*.log``                           top's final netlist around the partition
+                                                RTL, from three random starts and all
+                                                ones
+``sim/bist_faults/netlist-*.log``     0.2 kB    MBIST on the final netlists of both
+                                                levels without a fault, with a
+                                                stuck-at and with a coupling fault
+                                                (``make check-bist``)
+``SHA256SUMS``                        9 kB      a checksum of every file above
+====================================  ========  ===========================================
+
+LEVEL is ``sce_top`` or ``sce_part``, MODE ``func``, ``shift`` or
+``mbist``, CORNER ``SS``, ``TT`` or ``FF``, and RAIL ``VDD`` or ``VSS``. The
+constraints of one mode differ between corners only in the reference
+register of the port delays. The top's timing models are written from its
+final database with the flow's single extraction and no driving cells, so
+the chip applies its own.
+
+The worst slack of each mode is listed below (runs 024 and 116). Setup is
+taken at SS and hold at the worst of SS, TT and FF.
+
+============  ======  =============  ==============
+level         mode    setup          hold
+============  ======  =============  ==============
+``sce_part``  func    +13.7 ps       +4.7 ps (FF)
+``sce_part``  shift   +9,076.7 ps    +4.7 ps (FF)
+``sce_part``  mbist   +13.7 ps       +4.7 ps (FF)
+``sce_top``   func    +9.2 ps        +4.1 ps (FF)
+``sce_top``   shift   +174.3 ps      +4.1 ps (FF)
+``sce_top``   mbist   +9.2 ps        +4.1 ps (FF)
+============  ======  =============  ==============
+
+The MBIST and TAP tests pass from every start, and on the final netlists
+of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
+(``MBIST_FAIL`` 0x00008000) and passes without them. The top is not signed
+off (README), and its open items stand in ``signoff/pending``.
+
+Each input folder can be named on the command line. The variables and their
+defaults are listed below.
+
+======================  ===================================================
+variable                default
+======================  ===================================================
+``HANDOFF``             ``build/handoff``
+``HANDOFF_WORK``        ``build/handoff_work``, logs of the top's views
+``HANDOFF_TOP_FINAL``   ``build/flow_top/results/asap7/sce_top/eco``
+``HANDOFF_PART_FINAL``  ``build/flow/sce_part/results/asap7/sce_part/eco``
+``HANDOFF_ABSTRACT``    ``build/flow_top/abstract``
+``HANDOFF_SRAM_LEF``    ``build/flow/sce_part/macros/fakeram_256x128.lef``
+``HANDOFF_PART_OUT``    ``build/signoff/sce_part``
+``HANDOFF_TOP_OUT``     ``build/signoff/sce_top``
+``HANDOFF_CHECKS``      ``build/checks``
+======================  ===================================================
+
+With ``TOP_CORES=2`` the collection took about 100 s and wrote 89 files
+and their checksums, 653 MB in all.
+
+10 SRAM abstract and keep-out
+=============================
+
+Each partition holds four ``fakeram_256x128`` macros (16.72 by 84 um),
+turned a quarter turn so that each lies along a long edge of the strip
+with its pin edge facing the centre band. Turned, the M4 pins lie along the
+edge, parallel to M4, and are reached from M5 by VIA45 landings. The kit's
+abstract leaves no room for those landings, so the partition is laid out
+with a copy written at run time by ``flow/scripts/sce_part_sram_lef.py``
+(``lef/fakeram_256x128.lef`` in the hand-off). The two differ as listed
+below, in the macro's own frame with the pin edge at x = 0.
+
+=====================  =========================  ==========================
+shape                  kit abstract               run-time copy
+=====================  =========================  ==========================
+M1 to M3 obstruction   whole macro                whole macro
+M4 obstruction         whole macro                from 96 nm off the pin
+                                                  edge
+M4 supply bars         from 48 nm off the pin     from 96 nm off the pin
+                       edge                       edge for the 200 bars near
+                                                  a pin, the other 20 as
+                                                  kit
+signal pins            267, 24 by 24 nm on M4     unchanged
+=====================  =========================  ==========================
+
+The 96 nm are the 24 nm pin depth and the 72 nm that M4 asks between a
+wide shape and the 46 by 24 nm enclosure of a landing. The partition's
+router may therefore use a 96 nm strip along each pin edge, inside the
+macro's outline. The kit's macro has no layout, and the abstract is its
+only description.
+
+A real memory that replaces ``fakeram_256x128`` must keep that strip as a
+keep-out. Within 96 nm of its pin edge, over the whole 84 um edge, it may
+have no M4 other than its pins, and its M4 supply bars near a pin must
+start at least 96 nm from the edge. The partition places a landing on every
+signal pin that reaches 11 nm past the pin on both sides along the edge,
+and M4 to M6 stacks on the supply bars, whose M4 enclosures lie within the
+bars. Where the memory's abstract obstructs more than this, the partition
+must be routed again with it.
+
+``make check-sram-strip`` holds the routed partition to this. On the
+layers that the kit's abstract obstructs, no partition shape may lie inside
+an SRAM's outline except a landing on that SRAM's own pins. Its result on
+the final partition of run 024 is listed below, the same for each of the
+four macros.
+
+==============================  =========================================
+item                            result
+==============================  =========================================
+signal landings                 267 VIA45 landings, one on each pin, at
+                                most 11 nm past the pin
+supply landings                 438, within the supply bars
+other shapes on M1 to M4        none
+==============================  =========================================
+
+At the top, sign-off's DRC reads the empty SRAM cells inside the partition's
+GDS, so each supply-bar enclosure of the partition stands alone and is
+flagged as M4.W.3 (3,853 markers in run 116, all on SRAM pin metal, which
+``make check-drc-top`` confirms). With a memory's own layout the
+enclosures merge into its bars, and the chip's DRC must be run with it.

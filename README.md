@@ -207,7 +207,11 @@ Open:
 
 The partition reads a run-time copy of the SRAM abstract with its supply
 bars and M4 obstruction pulled back from the pin edge, because the kit's
-abstract leaves no via room on the pins of a turned macro (run 010). The
+abstract leaves no via room on the pins of a turned macro (run 010).
+`make check-sram-strip` shows that the routed partition puts nothing
+inside an SRAM's outline on the layers that the kit's abstract obstructs
+but landings on that SRAM's own pins, and `doc/integration.rst` gives the
+keep-out that a real memory must then provide. The
 top's flow reads copies of the partition's timing views whose clock-tree
 paths give the mean latency of its port registers, so that the tree
 builder balances the top's registers to them (run 105); sign-off reads the
