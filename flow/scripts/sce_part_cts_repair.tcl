@@ -6,14 +6,29 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival once the tree exists, so
+# the SDC is read again. The flow has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+set flow_directory [pwd]
+cd $::env(PROJECT_ROOT)
+read_sdc $::env(PART_SDC)
+cd $flow_directory
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------
 
-# No flop sits near the clock pins of the hi banks, and a leaf net carried
-# out to one gave 280 ps of wire delay and 640 ps of slew there. Each SRAM
-# gets a buffer of its own beside its clock pin instead, driven from the
-# nearest net of the register tree that feeds a buffer. The hi banks still
-# tap a leaf net about 150 um away and are clocked about 110 ps late.
+# No flop sits near the clock pins of the hi banks. Tapped from the nearest
+# branch of the register tree, about 150 um away, the hi banks were clocked
+# 160 ps after the registers' mean at the slow corner (run 024), and hold
+# repair of their write data then put HB4 cells on paths that missed setup
+# once routed. Each SRAM instead takes the branch whose own arrival, plus a
+# BUFx12 every 40 um on a straight run to the pin and one beside it (40 ps
+# a stage at the slow corner), comes closest to the registers' mean arrival.
 proc centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -46,23 +61,66 @@ proc branch_nets {root} {
   return $branches
 }
 
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set pin_name [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+
+proc net_source {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [centre $driver]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set standoff [ord::microns_to_dbu 2.5]
-set centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set standoff  [ord::microns_to_dbu 2.5]
+set span      [ord::microns_to_dbu 40.0]
+set stage_delay 40.0
+set centre_y  [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+
+estimate_parasitics -placement
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
+  }
+}
+set register_arrival [expr {$arrival_sum / $arrival_count}]
+puts "SRAM clock: registers' mean arrival [format %.1f $register_arrival] ps over $arrival_count clock pins"
 
 foreach {inst net_name} $::sram_clock_nets {
   set clock_pin [$inst findITerm clk]
   lassign [centre $clock_pin] pin_x pin_y
   set tap ""
-  set tap_distance ""
-  foreach net [branch_nets [$block findNet $net_name]] {
-    foreach iterm [$net getITerms] {
-      lassign [centre $iterm] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$tap eq "" || $distance < $tap_distance} {
-        set tap $net
-        set tap_distance $distance
-      }
+  set tap_error ""
+  foreach net [concat [list [$block findNet $net_name]] [branch_nets [$block findNet $net_name]]] {
+    set arrival [net_arrival $net]
+    if {$arrival eq "" || [string match clknet_sram_* [$net getName]]} {
+      continue
+    }
+    lassign [net_source $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set repeaters [expr {$distance / $span}]
+    set estimate [expr {$arrival + ($repeaters + 1) * $stage_delay}]
+    set error [expr {abs($estimate - $register_arrival)}]
+    if {$tap eq "" || $error < $tap_error} {
+      set tap $net
+      set tap_error $error
+      set tap_repeaters $repeaters
+      set tap_x $x
+      set tap_y $y
+      set tap_estimate $estimate
     }
   }
   if {$tap eq ""} {
@@ -70,30 +128,33 @@ foreach {inst net_name} $::sram_clock_nets {
   }
 
   set bank [lindex [split [$inst getName] /] 0]
+  set buffer_y [expr {$pin_y < $centre_y ? $pin_y + $standoff : $pin_y - $standoff}]
+  set source $tap
+  for {set i 1} {$i <= $tap_repeaters} {incr i} {
+    set repeater [odb::dbInst_create $block $buffer_master clkbuf_sram_${bank}_$i]
+    set fraction [expr {double($i) / ($tap_repeaters + 1)}]
+    $repeater setLocation [expr {round($tap_x + $fraction * ($pin_x - $tap_x))}] \
+                          [expr {round($tap_y + $fraction * ($buffer_y - $tap_y))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $source
+    set source [odb::dbNet_create $block clknet_sram_${bank}_$i]
+    [$repeater findITerm Y] connect $source
+  }
   set buffer [odb::dbInst_create $block $buffer_master ${bank}_sram_clock_buffer]
-  set y [expr {$pin_y < $centre_y ? $pin_y + $standoff : $pin_y - $standoff}]
-  $buffer setLocation $pin_x $y
+  $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
   set leaf [odb::dbNet_create $block ${bank}_sram_clock]
   $clock_pin connect $leaf
   [$buffer findITerm Y] connect $leaf
-  [$buffer findITerm A] connect $tap
-  puts "SRAM clock: [$inst getName] by [$buffer getName] from [$tap getName], tap [ord::dbu_to_microns $tap_distance] um away"
+  [$buffer findITerm A] connect $source
+  puts "SRAM clock: [$inst getName] from [$tap getName] with $tap_repeaters repeaters, estimate [format %.1f $tap_estimate] ps"
 }
 global_connect
-
-# ----------------------------------------------------------------------
-# Constraints with the built tree
-# ----------------------------------------------------------------------
-
-# Port budgets count from the mean clock arrival once the tree exists, so
-# the SDC is read again. The flow has dropped SDC_FILE by now.
-set ::clock_tree_built 1
-set flow_directory [pwd]
-cd $::env(PROJECT_ROOT)
-read_sdc $::env(PART_SDC)
-cd $flow_directory
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {inst net_name} $::sram_clock_nets {
+  set pin_name [string map {[ \\[ ] \\]} "[$inst getName]/clk"]
+  puts "SRAM clock: [$inst getName] arrives at [format %.1f [get_property [get_pins $pin_name] arrival_max_rise]] ps"
+}
 
 # ----------------------------------------------------------------------
 # Scan-out port buffers
