@@ -104,9 +104,9 @@ output_ns = [0.0, 0.094]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in after synthesis, and the stitch after placement puts the top's flops between each chain's last partition and its scan_out port; scan_in and every partition pin stay as the RTL wires them"
 
 # ----------------------------------------------------------------------
 # Power
@@ -120,6 +120,11 @@ to_ns    = "virus_end_ns"
 # ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_pclk"]
+reason = "lockup latch of scan chain 9, where the chain passes from partition 4 on clk to the pclk flops; it drives only a scan input"
 
 [[allow]]
 what   = "unread_input"

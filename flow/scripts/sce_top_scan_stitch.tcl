@@ -238,15 +238,21 @@ set site_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set slice_height [expr {10 * $site_height}]
 
 # ----------------------------------------------------------------------
-# Segments of clk flops
+# Segments of top flops
 # ----------------------------------------------------------------------
 
-# Every chain t below 14 enters partition t/2. The clk flops are cut by
-# count into 14 bands from south to north, and the lowest bands go to the
-# chains of the southern rows, so that each chain climbs the spine from
-# the scan pins on the south edge towards its partition. Partitions 0 to 3
-# sit west of the spine.
-set chains_by_row {0 1 8 9 2 3 10 11 4 5 12 13 6 7}
+# The RTL runs chain t from scan_in[t] through chains 2(t%2) and 2(t%2)+1
+# of partition t/2 to scan_out[t]. Those pins stay as they are, and the
+# top's flops of each chain go between the partition's last scan_out and
+# the scan_out port, so that stitching rewires top-level ports alone.
+#
+# Chain 9 leaves partition 4, the nearest to the APB register file, and
+# takes the pclk flops. The other 15 chains share the clk flops equally,
+# since every partition chain pair holds 2,568 or 2,569 flops. The clk
+# flops are cut by count into bands from south to north, the lowest for
+# the southern rows.
+set apb_chain     9
+set chains_by_row {0 1 8 2 3 10 11 4 5 12 13 6 7 14 15}
 set core_flops [lsort -integer -index 2 [dict get $flops clk]]
 set core_count [llength $core_flops]
 set band_count [llength $chains_by_row]
@@ -254,101 +260,91 @@ if {$core_count < $band_count} {
   error "only $core_count clk scan flops for $band_count segments"
 }
 
+# Each segment runs south from its partition's scan pins to the ports on
+# the south edge
 set segments [dict create]
 for {set band 0} {$band < $band_count} {incr band} {
   set chain [lindex $chains_by_row $band]
   set first [expr {($band * $core_count) / $band_count}]
   set last  [expr {(($band + 1) * $core_count) / $band_count - 1}]
   set end_east [expr {$chain / 2 >= 4}]
-  set order [serpentine [lrange $core_flops $first $last] $slice_height 1 $end_east]
+  set order [serpentine [lrange $core_flops $first $last] $slice_height 0 $end_east]
   dict set segments $chain [end_off_synchronizer $order]
   if {[lindex $order end] ne [lindex [dict get $segments $chain] end]} {
     puts "Scan chain $chain: [[lindex $order end] getName] moved off the end of the segment"
   }
 }
 
-# The pclk flops form chain 15, whose ports are both on the south edge. It
-# climbs the west half of them and comes back down the east half.
-set apb_flops [lsort -integer -index 1 [dict get $flops pclk]]
-set half [expr {[llength $apb_flops] / 2}]
-if {$half == 0} {
-  error "too few pclk scan flops for a chain"
+set apb_flops [dict get $flops pclk]
+if {[llength $apb_flops] == 0} {
+  error "no pclk scan flops for chain $apb_chain"
 }
-set outward [serpentine [lrange $apb_flops 0 [expr {$half - 1}]] $slice_height 1 1]
-set inward  [serpentine [lrange $apb_flops $half end] $slice_height 0 1]
-dict set segments 15 [end_off_synchronizer [concat $outward $inward]]
-if {[lindex $inward end] ne [lindex [dict get $segments 15] end]} {
-  puts "Scan chain 15: [[lindex $inward end] getName] moved off the end of the segment"
+set order [serpentine $apb_flops $slice_height 0 0]
+dict set segments $apb_chain [end_off_synchronizer $order]
+if {[lindex $order end] ne [lindex [dict get $segments $apb_chain] end]} {
+  puts "Scan chain $apb_chain: [[lindex $order end] getName] moved off the end of the segment"
 }
 
 # ----------------------------------------------------------------------
-# Chains 0 to 13
+# Lockup latch
 # ----------------------------------------------------------------------
 
-# Chain t runs scan_in[t], its clk segment, partition chains 2(t%2) and
-# 2(t%2)+1, scan_out[t]. The RTL already links the two partition chains
-# and the last one to scan_out[t], which is checked and kept.
-for {set chain 0} {$chain < 14} {incr chain} {
+# Chain 9 changes from clk to pclk after partition 4. The two clocks share
+# no tree, so their edges need not line up in shift. The latch is clocked
+# by clk and open while it is low, so it holds the partition's last bit
+# through the high phase, and pclk may capture up to half a period after
+# clk. It is placed at the first pclk flop, so the long wire from the
+# partition is timed on clk alone.
+set part [$block findInst "u_part_[expr {$apb_chain / 2}]"]
+if {$part eq "NULL"} {
+  error "u_part_[expr {$apb_chain / 2}] not found"
+}
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+if {$lockup_master eq "NULL"} {
+  error "DLLx1_ASAP7_75t_L not found"
+}
+set lockup [odb::dbInst_create $block $lockup_master scan_lockup_pclk]
+lassign [[lindex [dict get $segments $apb_chain] 0] getLocation] x y
+$lockup setLocation $x $y
+$lockup setPlacementStatus PLACED
+[$lockup findITerm CLK] connect [[$part findITerm clk] getNet]
+dict set clocks scan_lockup_pclk [clock_port [$lockup findITerm CLK]]
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set part [$block findInst "u_part_[expr {$chain / 2}]"]
   if {$part eq "NULL"} {
     error "u_part_[expr {$chain / 2}] not found"
   }
   set entry [expr {2 * ($chain % 2)}]
-  set part_in [scan_pin $part scan_in $entry]
-  set net [port_net $part_in "scan_in\[$chain\]"]
+  port_net [scan_pin $part scan_in $entry] "scan_in\[$chain\]"
   linked [scan_pin $part scan_out $entry] [scan_pin $part scan_in [expr {$entry + 1}]]
-  port_load [scan_pin $part scan_out [expr {$entry + 1}]] "scan_out\[$chain\]"
+  set part_out [scan_pin $part scan_out [expr {$entry + 1}]]
+  set out_load [port_load $part_out "scan_out\[$chain\]"]
 
-  $part_in disconnect
+  $out_load disconnect
+  set net [$part_out getNet]
+  if {$chain == $apb_chain} {
+    [$lockup findITerm D] connect $net
+    set net [net_of [$lockup findITerm Q]]
+  }
   foreach flop [dict get $segments $chain] {
     [$flop findITerm SI] connect $net
     set net [net_of [$flop findITerm QN]]
   }
-  $part_in connect $net
+  $out_load connect $net
 }
-
-# ----------------------------------------------------------------------
-# Chains 14 and 15
-# ----------------------------------------------------------------------
-
-# The RTL gives partition 7 to chains 14 and 15 like the others. Chain 14
-# takes all four of its chains, so that chain 15 holds the pclk flops
-# alone and no chain changes clock.
-set part [$block findInst u_part_7]
-if {$part eq "NULL"} {
-  error "u_part_7 not found"
-}
-port_net [scan_pin $part scan_in 0] "scan_in\[14\]"
-linked [scan_pin $part scan_out 0] [scan_pin $part scan_in 1]
-linked [scan_pin $part scan_out 2] [scan_pin $part scan_in 3]
-
-set part_in   [scan_pin $part scan_in 2]
-set apb_net   [port_net $part_in "scan_in\[15\]"]
-set middle    [[scan_pin $part scan_out 1] getNet]
-set last_net  [[scan_pin $part scan_out 3] getNet]
-set out_14    [port_load [scan_pin $part scan_out 1] "scan_out\[14\]"]
-set out_15    [port_load [scan_pin $part scan_out 3] "scan_out\[15\]"]
-
-$part_in disconnect
-$out_14 disconnect
-$out_15 disconnect
-$part_in connect $middle
-$out_14 connect $last_net
-
-set net $apb_net
-foreach flop [dict get $segments 15] {
-  [$flop findITerm SI] connect $net
-  set net [net_of [$flop findITerm QN]]
-}
-$out_15 connect $net
 
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
 # Each chain is followed from its input port. A net on the way must have
-# exactly one scan load: a scan input, a partition's chain input, or the
-# way to the chain's own output port.
+# exactly one scan load: a scan input, a partition's chain input, the
+# lockup latch, or the way to the chain's own output port.
 proc scan_loads {net} {
   set found {}
   foreach load [loads_of $net] {
@@ -358,7 +354,8 @@ proc scan_loads {net} {
     }
     set pin_name [[$load getMTerm] getName]
     set master_name [[[$load getInst] getMaster] getName]
-    if {$pin_name eq "SI" || [string match scan_in* $pin_name]} {
+    if {$pin_name eq "SI" || [string match scan_in* $pin_name]
+        || ($pin_name eq "D" && [string match DLL* $master_name])} {
       lappend found $load
     } elseif {[string match BUF* $master_name]} {
       set current $load
@@ -383,6 +380,7 @@ proc scan_loads {net} {
 set visited [dict create]
 set part_chains [dict create]
 set total_length 0
+set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port  [$block findBTerm "scan_in\[$chain\]"]
   set point [location_of $port]
@@ -393,7 +391,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   set chain_clocks {}
+  set clock ""
   set previous ""
+  set previous_kind ""
   set parts {}
   set top_flops 0
   set length 0
@@ -416,42 +416,69 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     set inst [$load getInst]
-    if {[[$load getMTerm] getName] eq "SI"} {
+    set pin_name [[$load getMTerm] getName]
+    set last_clock $clock
+    if {$pin_name eq "SI"} {
       if {[dict exists $visited [$inst getName]]} {
         error "chain $chain meets [$inst getName] a second time"
       }
       dict set visited [$inst getName] $chain
       set clock [dict get $clocks [$inst getName]]
       incr top_flops
-      set previous [$inst getName]
+      set kind flop
       set exit [$inst findITerm QN]
+    } elseif {$pin_name eq "D"} {
+      set clock [dict get $clocks [$inst getName]]
+      incr lockups
+      set kind latch
+      set exit [$inst findITerm Q]
     } else {
-      regexp {\[(\d+)\]} [[$load getMTerm] getName] -> part_chain
+      regexp {\[(\d+)\]} $pin_name -> part_chain
       if {[dict exists $part_chains "[$inst getName].$part_chain"]} {
         error "chain $chain meets [$inst getName] chain $part_chain a second time"
       }
       dict set part_chains "[$inst getName].$part_chain" $chain
       lappend parts "[$inst getName].$part_chain"
-      set previous [$inst getName]
       set clock clk
+      set kind partition
       set exit [scan_pin $inst scan_out $part_chain]
+    }
+
+    # A chain may change clock only behind a lockup latch of the clock
+    # that it leaves
+    if {$last_clock ne "" && $clock ne $last_clock && $previous_kind ne "latch"} {
+      error "chain $chain changes from $last_clock to $clock at [$inst getName] without a lockup latch"
+    }
+    if {$kind eq "latch" && $clock ne $last_clock} {
+      error "chain $chain: lockup latch [$inst getName] is not on $last_clock"
     }
     if {[lsearch $chain_clocks $clock] < 0} {
       lappend chain_clocks $clock
     }
+    set previous [$inst getName]
+    set previous_kind $kind
     set point [location_of $exit]
     set net [$exit getNet]
   }
 
-  if {[llength $chain_clocks] != 1} {
-    error "chain $chain mixes clocks [join $chain_clocks {, }]"
+  # The partition pins as the RTL wires them
+  set part_name "u_part_[expr {$chain / 2}]"
+  set entry [expr {2 * ($chain % 2)}]
+  set expected [list "$part_name.$entry" "$part_name.[expr {$entry + 1}]"]
+  if {$parts ne $expected} {
+    error "chain $chain runs through [join $parts {, }], not [join $expected {, }]"
+  }
+  if {$previous_kind eq "partition" || $previous_kind eq "latch"} {
+    error "chain $chain holds no top flop after the partition"
   }
   set total_length [expr {$total_length + $length}]
-  set part_list [expr {[llength $parts] > 0 ? [join $parts {, }] : "-"}]
-  puts [format "Scan chain %2d  %-4s  %4d top flops  %-46s  %6.0f um" \
-    $chain $chain_clocks $top_flops $part_list [ord::dbu_to_microns $length]]
+  puts [format "Scan chain %2d  %-9s  %4d top flops  %-24s  %6.0f um" \
+    $chain [join $chain_clocks ,] $top_flops [join $parts {, }] [ord::dbu_to_microns $length]]
 }
 
+if {$lockups != 1} {
+  error "$lockups lockup latches on the chains, 1 placed"
+}
 set stitched [dict size $visited]
 set expected [expr {[llength [dict get $flops clk]] + [llength [dict get $flops pclk]]}]
 if {$stitched != $expected} {
@@ -471,5 +498,5 @@ foreach entry [concat [dict get $flops clk] [dict get $flops pclk]] {
     error "[[lindex $entry 0] getName] has no scan enable"
   }
 }
-puts [format "Scan chains: %d clk and %d pclk flops stitched, %d tck flops unscanned, %.0f um of scan wire" \
-  [llength [dict get $flops clk]] [llength [dict get $flops pclk]] $unscanned [ord::dbu_to_microns $total_length]]
+puts [format "Scan chains: %d clk and %d pclk flops stitched, %d lockup latch, %d tck flops unscanned, %.0f um of scan wire" \
+  [llength [dict get $flops clk]] [llength [dict get $flops pclk]] $lockups $unscanned [ord::dbu_to_microns $total_length]]
