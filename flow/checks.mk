@@ -82,6 +82,9 @@ SCAN_WORK     = $(CHECKS_WORK)/scan
 SCAN_FLUSH    = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py --work $(SCAN_WORK)
 SCAN_THREADS ?= 4
 
+# The partition pins of each top chain as the RTL wires them
+SCAN_TOP_CHAINS = $(CHECKS_ROOT)/tests/cases/sce_top_scan_chains.txt
+
 # $(call scan_netlist,database,netlist)
 scan_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && \
                openroad -exit -no_init -no_splash -threads 1 $(2).tcl > $(2).log 2>&1
@@ -98,7 +101,8 @@ check-scan:
 	  echo "FAIL     scan sce_top: no stitched database in $(CHECKS_TOP_RESULTS)"; status=1; \
 	elif $(call scan_netlist,$(SCAN_TOP_DB),$(SCAN_WORK)/sce_top_stitched.v); then \
 	  $(SCAN_FLUSH) $(SCAN_WORK)/sce_part_stitched.v $(SCAN_WORK)/sce_top_stitched.v --top sce_top \
-	    --chains 16 --simulator verilator --threads $(SCAN_THREADS) --timeout 2700 || status=1; \
+	    --chains 16 --expect $(SCAN_TOP_CHAINS) --balance 10 \
+	    --simulator verilator --threads $(SCAN_THREADS) --timeout 2700 || status=1; \
 	else \
 	  echo "FAIL     scan sce_top: no netlist from $(SCAN_TOP_DB)"; status=1; \
 	fi; \

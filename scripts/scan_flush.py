@@ -32,8 +32,10 @@ ASSIGN      = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.MULTILINE)
 CONSTANT    = re.compile(r"^(\d+)'[bBhHdD]")
 PIN         = re.compile(r"\.(\w+)\s*\(")
 
-# Cells that a chain may pass through, with their inversion
+# Cells that a chain may pass through, with their inversion, and the
+# lockup latches, which pass D to Q while their clock is low
 THROUGH = {"BUF": 0, "HB": 0, "INV": 1}
+LOCKUP  = "DLL"
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "logic"}
 
 
@@ -156,6 +158,19 @@ class Module:
         return 1
 
 
+def read_routes(path):
+    """Expected routes, one chain a line: 'chain: block.chain ... flops'."""
+    routes = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            chain, _, steps = line.partition(":")
+            routes[int(chain)] = steps.split()
+    return routes
+
+
 def parse_netlists(paths):
     modules = {}
     for path in paths:
@@ -178,6 +193,7 @@ class Tracer:
         self.modules = modules
         self.loads = {}
         self.done = {}
+        self.routes = {}
 
     def loads_of(self, module):
         if module.name not in self.loads:
@@ -214,6 +230,8 @@ class Tracer:
                 kind = next((prefix for prefix in THROUGH if cell.startswith(prefix)), None)
                 if kind and pin == "A" and depth < 16 and "Y" in pins:
                     frontier.append((pins["Y"][0], parity ^ THROUGH[kind], depth + 1))
+                if cell.startswith(LOCKUP) and pin == "D" and depth < 16 and "Q" in pins:
+                    frontier.append((pins["Q"][0], parity, depth + 1))
         return found
 
     def chain(self, module_name, chain, chains):
@@ -226,6 +244,7 @@ class Tracer:
         end = f"scan_out[{chain}]" if chains > 1 else "scan_out"
         net, parity, length = start, 0, 0
         visited = set()
+        route = []
         while net != end:
             steps = self.next_steps(module, net, end)
             ends = [step for step in steps if step[0] == "end"]
@@ -246,7 +265,11 @@ class Tracer:
                 length += block_length
                 parity ^= step_parity ^ block_parity
                 net = pins["scan_out"][bit]
-            elif "QN" in pins:
+                route.append(f"{instance}.{bit}")
+                continue
+            if not route or route[-1] != "flops":
+                route.append("flops")
+            if "QN" in pins:
                 length += 1
                 parity ^= step_parity ^ 1
                 net = pins["QN"][0]
@@ -255,6 +278,7 @@ class Tracer:
                 parity ^= step_parity
                 net = pins["Q"][0]
         self.done[key] = (length, parity)
+        self.routes[key] = route
         return length, parity
 
 
@@ -407,6 +431,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--lengths", help="chain lengths to simulate in place of the traced ones, comma separated")
+    parser.add_argument("--expect", help="file of the blocks' chains and flop segments expected on each chain")
+    parser.add_argument("--balance", type=float,
+                        help="largest excess of the longest chain over the mean length, in percent")
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", default="build/checks/scan")
@@ -444,6 +471,23 @@ def main():
     for (module_name, chain), (length, parity) in sorted(tracer.done.items()):
         if module_name != args.top:
             print(f"NOTE     trace            {module_name} chain {chain}: {length} flops")
+    # Route of each chain through blocks and flop segments
+    failures = 0
+    routes = [tracer.routes.get((args.top, chain)) for chain in range(args.chains)]
+    if args.expect:
+        expected = read_routes(args.expect)
+        if sorted(expected) != list(range(args.chains)):
+            fail(f"expect           {args.expect} does not list chains 0 to {args.chains - 1}")
+        for chain in range(args.chains):
+            if routes[chain] is None:
+                print(f"FAIL     route {chain:<3d} not traced")
+                failures += 1
+            elif routes[chain] != expected[chain]:
+                print(f"FAIL     route {chain:<3d} {' '.join(routes[chain])}, expected {' '.join(expected[chain])}")
+                failures += 1
+            else:
+                print(f"PASS     route {chain:<3d} {' '.join(routes[chain])}")
+
     if args.lengths:
         lengths = [int(value) for value in args.lengths.split(",")]
         if len(lengths) != args.chains:
@@ -452,6 +496,17 @@ def main():
     for chain, (length, parity) in enumerate(chains):
         if length == 0:
             fail(f"chain {chain:<10d} holds no scan flop")
+
+    # The longest chain sets the shift time
+    if args.balance is not None:
+        lengths = [length for length, _ in chains]
+        mean = sum(lengths) / len(lengths)
+        excess = 100.0 * (max(lengths) / mean - 1.0)
+        verdict = "PASS" if excess <= args.balance else "FAIL"
+        print(f"{verdict}     balance          longest {max(lengths)}, shortest {min(lengths)}, mean {mean:.1f}: "
+              f"{excess:.1f}% over the mean, limit {args.balance:g}%")
+        if verdict == "FAIL":
+            failures += 1
 
     # Random bits with a walking one in front, 64 cycles past the longest chain
     longest = max(length for length, _ in chains)
@@ -485,7 +540,6 @@ def main():
         seen[int(index)] = bits[::-1]
 
     # Bit t entered before edge t + 1, so it leaves after edge t + length
-    failures = 0
     for chain, (length, parity) in enumerate(chains):
         expected = [stimulus[t][chain] for t in range(cycles - length)]
         observed = [seen.get(t + length, "x" * args.chains)[chain] for t in range(cycles - length)]
@@ -504,7 +558,7 @@ def main():
 
     seconds = time.time() - start
     if failures:
-        print(f"SCAN FLUSH FAIL {failures} of {args.chains} chains ({seconds:.0f} s)")
+        print(f"SCAN FLUSH FAIL {failures} items ({seconds:.0f} s)")
         return 1
     print(f"SCAN FLUSH PASS {args.chains} chains ({seconds:.0f} s)")
     return 0
