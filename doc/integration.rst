@@ -91,9 +91,13 @@ falling-edge register to the pin belongs to the chip (specification, section
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Each of the sixteen chains passes through two chains of
-one partition, and the top's own flops are stitched into the same chains
-(specification, section 9.1). The TAP's flops are on no chain. The modes are
-set as listed below.
+one partition and then through a segment of the top's own flops
+(specification, section 9.1). The longest chain holds 2,972 flops, so a
+full load or unload takes 2,972 shift cycles. Chain 9 ends on ``pclk``
+flops behind a lockup latch and every other chain on ``clk`` flops. The
+tester pulses ``clk`` and ``pclk`` together, and the latch tolerates a
+``pclk`` edge up to half a period behind ``clk``. The TAP's flops are on no
+chain. The modes are set as listed below.
 
 ==========  =============  ===========  ========================================
 mode        ``test_mode``  ``scan_en``  clocks

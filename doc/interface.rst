@@ -605,9 +605,10 @@ scan_out    out   16     chain outputs
 ==========  ====  =====  ==================================================
 
 In functional use ``test_mode`` and ``scan_en`` are 0. In the RTL each
-top chain ``t`` runs through two chains of partition ``t / 2`` (section 7.5),
-whose ``scan_out`` is tied low until the chains are stitched after
-placement. Stitching places the top's ``pclk`` flops alone on chain 15 and
-moves chains 2 and 3 of partition 7 onto chain 14, so that every chain has
-one clock (specification, section 9.1). ``scan_in[15]`` and
-``scan_out[15]`` are therefore timed on ``pclk``.
+top chain ``t`` runs from ``scan_in[t]`` through two chains of partition
+``t / 2`` (section 7.5) to ``scan_out[t]``, and the partition's
+``scan_out`` is tied low until the chains are stitched after placement.
+Stitching keeps those partition pins and adds the top's own flops between
+the partition and ``scan_out[t]``. Chain 9 ends on the ``pclk`` flops
+behind a lockup latch (specification, section 9.1), so ``scan_out[9]`` is
+timed on ``pclk`` and every other scan port on ``clk``.

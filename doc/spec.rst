@@ -801,23 +801,34 @@ cells at most 32% of all cells and LVT cells unrestricted.
 --------
 
 All flops of the ``clk`` and ``pclk`` domains are scan flops. The partition
-has four chains of ``clk`` flops. The top has sixteen chains, each of one
-clock, which are listed below. Stitching after placement splits the top's
-6,014 ``clk`` flops by location into segments of 429 or 430 at the head of
-chains 0 to 13. In ``shift`` both clocks run at 10 ns.
+has four chains of ``clk`` flops (1,284, 1,284, 1,284 and 1,285). The top has
+sixteen chains. Chain ``t`` enters partition ``t div 2`` at ``scan_in[t]``
+and passes its chains ``2 * (t mod 2)`` and ``2 * (t mod 2) + 1``, as the RTL
+wires them, so that stitching changes no partition pin. Stitching after
+placement adds the top's own flops between the partition's last
+``scan_out`` and ``scan_out[t]``. The 6,032 ``clk`` flops are split by
+location into 15 segments of 402 or 403, and chain 9 takes the 252 ``pclk``
+flops. In ``shift`` both clocks run at 10 ns. The chains are listed below.
 
-=========  =====  =======================================================
-chain      clock  contents, from ``scan_in`` to ``scan_out``
-=========  =====  =======================================================
-t = 0..13  clk    top segment, then chains 2 * (t mod 2) and
-                  2 * (t mod 2) + 1 of partition t div 2 (2,997 to 2,999
-                  flops)
-14         clk    chains 0 to 3 of partition 7 (5,137 flops)
-15         pclk   the top's 252 ``pclk`` flops
-=========  =====  =======================================================
+=========  ===============  ===========================================  =====
+chain      clock            contents, from ``scan_in`` to ``scan_out``   flops
+=========  ===============  ===========================================  =====
+t <> 9     clk              chains 2 * (t mod 2) and 2 * (t mod 2) + 1   2,970
+                            of partition t div 2, then a segment of      to
+                            top ``clk`` flops                            2,972
+9          clk, then pclk   chains 2 and 3 of partition 4, the lockup    2,821
+                            latch ``scan_lockup_pclk``, the top's
+                            ``pclk`` flops
+=========  ===============  ===========================================  =====
 
-No segment ends on the first stage of a synchronizer. Chain 14 is the
-longest and sets the shift length.
+The longest chain sets the shift length at 2,972 cycles, 0.4% over the mean
+of 2,961. The ``pclk`` flops share a chain with ``clk`` because every chain
+passes a partition. ``scan_lockup_pclk`` is a ``DLLx1`` latch on the
+partition's ``clk``, open while ``clk`` is low. It holds the partition's
+last bit through the high phase, so ``pclk`` may capture up to half a
+period after ``clk`` without losing a bit. ``scan_out[9]`` is therefore
+timed on ``pclk`` and every other scan port on ``clk``. No segment ends on
+the first stage of a synchronizer.
 
 The TAP's flops are not scanned, because the TAP controls test access and
 must keep its state while the chains shift. The chains are stitched after

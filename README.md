@@ -185,11 +185,13 @@ Open:
   middle of each of its seven M6 pin rectangles, so the drop reads 7.17%
   and 8.97% on the final top of run 116. `make check-ir-top` stands in
   (`tests/README.rst`, section 1.7).
-- The top's equivalence item counts the 15 partition `scan_in` pins that
-  stitching feeds from the top's own chain segments; `make check-scan`
-  flushes every chain through them.
-- The top's RTL comparison leaves registers unproved that the top's
-  synthesis renamed or packed (1,140 of 6,325 in run 116; listed).
+- The top's equivalence item counted the 15 partition `scan_in` pins that
+  run 116's stitch fed from the top's own chain segments, and its RTL
+  comparison left 1,140 of 6,325 registers unproved (both listed). The
+  stitch now keeps every partition pin as the RTL wires it, with the
+  chains balanced to 2,821 to 2,972 flops, and the top's synthesis keeps
+  every register. On the placed, unrouted top of run 117 both items prove
+  every point; the top has not been routed or signed with these changes.
 - Icarus does not finish compiling the whole top RTL in the four-state
   reset check's 600 s, so that one run fails (listed); the top netlist and
   the top RTL around the partition netlist pass.
