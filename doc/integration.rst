@@ -141,8 +141,13 @@ falling-edge register to the pin belongs to the chip (specification, section
 ======
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. Every flop of the ``clk`` and ``pclk`` domains is a
-rising-edge scan flop on a chain of one clock, and the TAP's flops are on no
+``scan_out[15:0]``. Each of the sixteen chains passes through two chains of
+one partition and then through a segment of the top's own flops
+(specification, section 9.1). The longest chain holds 2,972 flops, so a
+full load or unload takes 2,972 shift cycles. Chain 9 ends on ``pclk``
+flops behind a lockup latch and every other chain on ``clk`` flops. The
+tester pulses ``clk`` and ``pclk`` together, and the latch tolerates a
+``pclk`` edge up to half a period behind ``clk``. The TAP's flops are on no
 chain. The modes are set as listed below.
 
 ==========  =============  ===========  ========================================
@@ -153,26 +158,24 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``mbist``   0              0            ``clk`` at 937 ps
 ==========  =============  ===========  ========================================
 
-The chains, as stitched in the final databases of runs 024 and 115 and
-flushed by ``make check-scan``, are listed below.
+The chains, as stitched on the placed top of run 117 and flushed there by
+``make check-scan``, are listed below.
 
 ===========  ========  ===========  =========================================
 chain        clock     flops        contents, from ``scan_in`` to ``scan_out``
 ===========  ========  ===========  =========================================
-t = 0..13    ``clk``   2,997 to     a segment of 429 or 430 top flops, then
-                       2,999        chains 2 (t mod 2) and 2 (t mod 2) + 1 of
-                                    partition t div 2
-14           ``clk``   5,137        the four chains of partition 7
-15           ``pclk``  252          the top's ``pclk`` flops
+t, not 9     ``clk``   2,970 to     chains 2 (t mod 2) and 2 (t mod 2) + 1 of
+                       2,972        partition t div 2, then 402 or 403 top
+                                    flops
+9            ``clk``,  2,821        chains 2 and 3 of partition 4, a DLLx1
+             ``pclk``               lockup latch, then the 252 ``pclk`` flops
 ===========  ========  ===========  =========================================
 
 Inside each partition the four chains hold 1,284, 1,284, 1,284 and 1,285
-flops. Chain 14 is the longest, so a load or unload takes 5,137 shift
-cycles, 51.4 us at 10 ns. The block has no lockup latches, because no chain
-changes clock or clock edge and the ``shift`` mode meets hold at every
-corner (worst +4.1 ps at FF, run 116). Where the chip joins these chains to
-chains of another clock, including chain 15 to a ``clk`` chain, the lockup
-latch at the joint is the chip's.
+flops. The longest chain holds 2,972 flops, so a load or unload takes 2,972
+shift cycles, 29.7 us at 10 ns. The latch on chain 9 is the block's only
+lockup latch. Where the chip joins these chains to chains of another clock,
+the lockup latch at the joint is the chip's.
 
 The SRAMs are not written while ``scan_en`` is 1, so their contents are not
 covered by scan and are tested by the memory BIST.
