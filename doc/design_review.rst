@@ -200,3 +200,88 @@ are in the interface specification, sections 4.2 to 4.4, 7.1 and 7.2.
        FOLD_EVAL command, and the top copies ``CHAL`` when it accepts the
        command.
      - bench run test=conflicts (challenge write during a fold)
+
+3 Findings on the implementation
+================================
+
+The sign-off runs of the partition and the top showed the faults below.
+Each was fixed in the flow or the constraints, and the RTL was not changed
+for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I1
+     - The top's stitch put its own chain segments ahead of 15 partition
+       ``scan_in`` pins, so those pins differed from the synthesized
+       netlist and equiv failed. The longest chain held 5,137 flops
+       against about 2,998 for the others.
+     - serious
+     - Every partition scan pin keeps its RTL wiring, and the top's flops
+       are stitched between a partition's last ``scan_out`` and the top's
+       ``scan_out`` port, 402 or 403 to a chain. The 252 ``pclk`` flops end
+       chain 9 behind a DLLx1 lockup latch, which departs from the plan's
+       chains of one clock each so that all 16 chains stay within 10% of
+       their mean (specification, section 9.1).
+     - equiv and rtl items at the top, ``make check-scan`` (16 chains,
+       balance within 10%)
+   * - I2
+     - The top's synthesis merged equal registers and packed the small
+       ``u_dist.credit`` array into memory words, so the RTL comparison
+       left 1,140 registers unproved.
+     - moderate
+     - The top's synthesis maps arrays to one flop a word and keeps every
+       flop from merging (``sce_top_synth_check.tcl``).
+     - rtl item at the top
+   * - I3
+     - The partition's SRAM grid sized each M4-M5 via enclosure to the
+       0.288 um M6 strap above it. Alone, 0.288 um is an even multiple of
+       the 24 nm minimum width, which M4.W.3 forbids, so the top, whose
+       deck reads the SRAMs without layout, flagged 3,853 markers.
+     - moderate
+     - Those vias are replaced by a twin with a 0.264 um enclosure after
+       pdngen (``sce_part_pdn_vias.tcl``).
+     - drc item at both levels, routing and lvs items of the partition
+   * - I4
+     - The partition's abstract gave each M6 supply strap as one
+       340 um rectangle, and the top's IR solver fed each partition at the
+       middle of each rectangle, seven points a rail, which read 7.2% and
+       9.0% against 1.6%.
+     - moderate
+     - The abstract gives each strap as abutting pieces cut halfway
+       between its vias down to M5 or to an SRAM's bars
+       (``sce_top_abstract.tcl``). The top's pdngen then makes the M6-M7
+       vias narrower where a piece edge falls under an M7 strap.
+     - ir and macros items at the top, ``make check-ir-top``
+   * - I5
+     - The partition's worst IR drop lay under two trunk clock buffers
+       stacked in the top two rows (0.808% against 0.8%), and the relief
+       swapped those two named buffers to a slower flavour.
+     - moderate
+     - The tree step moves every trunk buffer beside the nearest pair of
+       M5 straps, four rows off the core's edge and off the rows of
+       another trunk buffer. No buffer is named or slowed.
+     - ir item of the partition, ``make check-ir``
+   * - I6
+     - The top's worst VDD drop lay in the AXI read-data rows at the
+       spine's south edge, 12 um below the lowest VDD strap (1.503%, 94%
+       of the 1.6% limit).
+     - minor
+     - Two VDD M8 straps run along the south edge beside the VSS pair
+       (``sce_top_eco_mesh.tcl``).
+     - ``make check-ir-top``, ir item at the top
+   * - I7
+     - The partition's hi SRAM banks tapped a branch of the register tree
+       150 um away and were clocked 160 ps after the registers. Hold repair
+       of their write data then put HB4 cells on paths that missed setup by
+       64.6 ps once routed.
+     - moderate
+     - Each SRAM's clock takes the branch whose arrival, with a repeater
+       every 40 um, comes closest to the registers' mean arrival.
+     - slack item of the partition
