@@ -16,7 +16,7 @@ include flow/Makefile
 -include flow/top.mk
 include flow/checks.mk
 
-.PHONY: ci ci-model ci-function ci-part-early ci-top-early model-test cases bench unit formal signoff signoff-levels
+.PHONY: ci ci-model ci-function ci-part-early ci-top-early model-test cases bench unit formal signoff signoff-levels timing-record
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -131,7 +131,17 @@ signoff:
 	step own-checks-early $(MAKE) check-own OWN_CHECKS="$(OWN_CHECKS_EARLY)" || status=1; \
 	wait $$top_signoff || status=1; \
 	step own-checks-late $(MAKE) check-own OWN_CHECKS="$(OWN_CHECKS_LATE)" || status=1; \
+	step timing-record $(MAKE) timing-record || status=1; \
+	step handoff $(MAKE) handoff TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
 	exit $$status
+
+# Setup and hold of every mode and corner at both levels, and flat timing,
+# from the sign-off runs and check-flat
+timing-record:
+	@mkdir -p build; status=0; \
+	$(PYTHON) scripts/timing_record.py --part-out build/signoff/sce_part --top-out build/signoff/sce_top \
+	  --flat build/checks/flat > build/timing_record.txt || status=1; \
+	cat build/timing_record.txt; exit $$status
 
 signoff-levels:
 	@status=0; \
