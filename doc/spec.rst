@@ -27,8 +27,12 @@ unit, three accumulators, the fold stage and the bank sequencer. The top
 stations, the XOR reduction of the partition sums, command control, the APB
 register file, the memory BIST controller and an IEEE 1149.1 TAP. The
 partitions are placed as two columns of four strips on either side of the
-top's spine. The engine has about 225,000 instances (eight partitions of
-about 26,000 cells and about 17,000 cells in the top) and 32 SRAM macros.
+top's spine. The engine was planned at about 225,000 instances (eight
+partitions of about 26,000 cells and about 17,000 cells in the top) and has
+32 SRAM macros. As built, a partition has about 36,600 cells at synthesis
+and the top about 28,400, so the engine synthesizes to about 321,000 cells
+before the clock trees and repairs. Sections 2.2, 4.1 and 5 give where each
+estimate was left behind.
 
 Everything seen at the ports and registers is defined in the interface
 specification, which this document cites by section.
@@ -311,9 +315,15 @@ unit                function
 ==================  =========================================================
 
 The banks are the instances ``u_bank_a_lo``, ``u_bank_a_hi``, ``u_bank_b_lo``
-and ``u_bank_b_hi``, numbered 0 to 3 in that order. The partition is
-estimated at about 26,000 cells, about 17,000 of them in the multiplier. The
-hold buffers of section 6.1 count against this estimate.
+and ``u_bank_b_hi``, numbered 0 to 3 in that order. The partition was
+estimated at about 26,000 cells, about 17,000 of them in the multiplier. At
+``BASE_WIDTH`` 8, the smallest width that the architecture accepts, it
+synthesizes to 36,630 cells, of which the multiplier takes 19,465 (run 025,
+section 2.2). The estimate was left behind at the multiplier, which came
+out 15% over its share, and at the unpack unit with the load FIFO (4,454),
+the operand registers (2,916) and the port registers (2,520), which take
+most of the remaining 17,165 cells. The hold
+buffers of section 6.1 come on top of these counts.
 
 The scan ports are the only ports without a register in ``sce_part_io``.
 The other inputs are registered inside the partition and the outputs leave
@@ -471,10 +481,15 @@ station serves the two partitions of a row and contains these registers:
 - one copy of the command and the challenge
 - the XOR register of the sum chain
 
-Shared stations keep the top within its estimate of about 17,000 cells.
-Separate top-side registers for each partition, with the stations and the
-chain, would come to about 12,200 flops before APB, DMA, BIST and TAP, or
-19,000 to 21,000 cells. Commands and the challenge reach all eight
+Shared stations were planned to keep the top within its estimate of about
+17,000 cells. Separate top-side registers for each partition, with the
+stations and the chain, would come to about 12,200 flops before APB, DMA,
+BIST and TAP, or 19,000 to 21,000 cells. As built, the top synthesizes to
+28,421 cells with 6,416 flops (run 117). The distribution station
+(7,916 cells), the four sum reductions (6,276) and the four row stations
+(5,288) take 19,480 of them, more than the whole estimate, and the command
+control (2,972), AXI master (2,092) and APB registers (1,443) most of the
+rest. Commands and the challenge reach all eight
 partitions through the same three registers (``sce_ctrl``, row station,
 partition port), so all partitions start a pass in the same cycle.
 
