@@ -29,9 +29,9 @@ LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ICG_LIB := $(LIBERTY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 RAM_LIB := $(LIBERTY)/fakeram_256x128.lib
 
-.PHONY: all gfmul part part_4state synth clean
+.PHONY: all gfmul part part_4state ports synth clean
 
-all: gfmul part part_4state
+all: gfmul part part_4state ports
 
 # ----------------------------------------------------------------------
 # Multiplier
@@ -42,6 +42,7 @@ $(BUILD)/gfmul_vectors.hex: tower_reference.py
 	python3 tower_reference.py --count 2000 --out $@
 
 $(BUILD)/obj_gfmul_%/Vsce_gfmul_tb: $(GFMUL_SOURCES) sce_gfmul_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module sce_gfmul_tb -GBASE_WIDTH=$* -Mdir $(BUILD)/obj_gfmul_$* \
 	  $(GFMUL_SOURCES) sce_gfmul_tb.sv > $(BUILD)/verilate_gfmul_$*.log 2>&1
 
@@ -63,6 +64,7 @@ $(BUILD)/part_smoke.txt: part_smoke_script.py tower_reference.py
 	python3 part_smoke_script.py --out $@
 
 $(BUILD)/obj_part/Vsce_part_tb: $(PART_SOURCES) sce_part_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --x-assign unique --x-initial unique --top-module sce_part_tb \
 	  -Mdir $(BUILD)/obj_part $(PART_SOURCES) sce_part_tb.sv > $(BUILD)/verilate_part.log 2>&1
 
@@ -85,6 +87,27 @@ part_4state: $(BUILD)/part_4state.vvp $(BUILD)/part_smoke.txt
 	grep -q "^TEST PASS" $(BUILD)/part_4state.log
 
 # ----------------------------------------------------------------------
+# Partition judged at its ports
+# ----------------------------------------------------------------------
+
+# The same bench and runs are signoff's extra bench of the partition
+# (signoff/sce_part.toml), where they count for coverage and mutants.
+PORTS_RUNS := "+test=sums +seed=1" "+test=sums +seed=2" "+test=extra_words +seed=3" "+test=full +seed=4"
+
+$(BUILD)/obj_ports/Vsce_part_ports_tb: $(PART_SOURCES) $(ROOT)/tb/sce_tb_gf.sv sce_part_ports_tb.sv
+	mkdir -p $(BUILD)
+	$(VERILATOR) --top-module sce_part_ports_tb -Mdir $(BUILD)/obj_ports \
+	  $(PART_SOURCES) $(ROOT)/tb/sce_tb_gf.sv sce_part_ports_tb.sv > $(BUILD)/verilate_ports.log 2>&1
+
+ports: $(BUILD)/obj_ports/Vsce_part_ports_tb
+	cd $(ROOT) && status=0; for run in $(PORTS_RUNS); do \
+	  $(BUILD)/obj_ports/Vsce_part_ports_tb $$run +period_ns=0.937 > $(BUILD)/ports.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BUILD)/ports.log | grep -v '^$$' | tail -1); \
+	  echo "$$run: $$(grep '^sce_part ports' $(BUILD)/ports.log) $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || { grep "BENCH FAIL" $(BUILD)/ports.log | head -5; status=1; }; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
 # Generic synthesis: hierarchy, latches and a rough cell count
 # ----------------------------------------------------------------------
 
@@ -102,5 +125,5 @@ synth:
 	grep -E "cells|_DFF|_SDFF|ICG|fakeram" $(BUILD)/synth_stat.txt
 
 clean:
-	rm -rf $(BUILD)/obj_gfmul_* $(BUILD)/obj_part $(BUILD)/*.log $(BUILD)/*.hex \
+	rm -rf $(BUILD)/obj_gfmul_* $(BUILD)/obj_part $(BUILD)/obj_ports $(BUILD)/*.log $(BUILD)/*.hex \
 	  $(BUILD)/*.vvp $(BUILD)/part_smoke.txt $(BUILD)/synth_stat.txt
