@@ -19,6 +19,12 @@ netlists=()
 fault_instance='*u_part_3*b_hi*'
 fault_map=00008000
 
+# One stuck cell in a macro of each row, partitions 0, 5, 2 and 7 with
+# banks 0 to 3 in turn, so that each row station's BIST write, enable
+# and fail return are seen: bits 0, 21, 10 and 31
+rows_instances='*u_part_0*a_lo*,*u_part_5*a_hi*,*u_part_2*b_lo*,*u_part_7*b_hi*'
+rows_map=80200401
+
 while [ $# -gt 0 ]; do
     case "$1" in
         --netlist)        netlists+=("$2"); shift 2 ;;
@@ -79,33 +85,35 @@ fi
 # Runs
 # ----------------------------------------------------------------------
 
+# Each run: name, fault, instances, expected MBIST_FAIL, faulty macros
+runs=(
+    "none     none     -                  00000000     0"
+    "stuck    stuck    $fault_instance    $fault_map   1"
+    "coupling coupling $fault_instance    $fault_map   1"
+    "rows     stuck    $rows_instances    $rows_map    4"
+)
+
 failed=0
-for fault in none stuck coupling; do
-    log="$work/$source_name-$fault.log"
+for entry in "${runs[@]}"; do
+    read -r run fault instances expected_map expected_injected <<< "$entry"
+    [ "$instances" = - ] && instances=""
+    log="$work/$source_name-$run.log"
     start=$(date +%s)
-    simulate +fault=$fault +fault_instance="$fault_instance" > "$log" 2>&1
+    simulate +fault=$fault +fault_instance="$instances" > "$log" 2>&1
     seconds=$(( $(date +%s) - start ))
 
     status=$(sed -n 's/^BIST MBIST_STATUS 0x\([0-9a-fA-F]*\)$/\1/p' "$log")
     map=$(sed -n 's/^BIST MBIST_FAIL 0x\([0-9a-fA-F]*\)$/\1/p' "$log")
     injected=$(grep -c "^FAULT " "$log")
     if [ -z "$status" ] || [ -z "$map" ]; then
-        echo "FAIL     $fault  no MBIST result in $log"
+        echo "FAIL     $run  no MBIST result in $log"
         failed=$((failed + 1))
         continue
     fi
 
     # MBIST_STATUS bit 2 is fail
     status_fail=$(( (16#$status >> 2) & 1 ))
-    if [ "$fault" = none ]; then
-        expected_fail=0
-        expected_map=00000000
-        expected_injected=0
-    else
-        expected_fail=1
-        expected_map=$fault_map
-        expected_injected=1
-    fi
+    expected_fail=$(( expected_injected > 0 ? 1 : 0 ))
 
     if [ "$injected" -ne "$expected_injected" ]; then
         verdict=FAIL
@@ -117,13 +125,13 @@ for fault in none stuck coupling; do
         verdict=PASS
         detail="MBIST_STATUS 0x$status, MBIST_FAIL 0x$map"
     fi
-    printf '%-8s %-8s %-7s %s (%d s)\n' "$verdict" "$fault" "$source_name" "$detail" "$seconds"
+    printf '%-8s %-8s %-7s %s (%d s)\n' "$verdict" "$run" "$source_name" "$detail" "$seconds"
     [ "$verdict" = PASS ] || failed=$((failed + 1))
 done
 
 if [ "$failed" -eq 0 ]; then
     echo "BIST FAULTS PASS"
 else
-    echo "BIST FAULTS FAIL ($failed of 3 runs)"
+    echo "BIST FAULTS FAIL ($failed of ${#runs[@]} runs)"
     exit 1
 fi

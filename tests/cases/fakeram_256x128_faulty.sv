@@ -4,9 +4,10 @@
 // ======================================================================
 
 // Replaces sim/fakeram_256x128.sv in a build, so it keeps the macro's
-// module name. Only the instance whose path matches +fault_instance gets
+// module name. Only the instances whose path matches +fault_instance get
 // the fault selected by +fault (none, stuck or coupling), so the other
-// macros behave as the project's own model.
+// macros behave as the project's own model. The pattern may list several
+// alternatives, separated by commas.
 module fakeram_256x128 #(
   parameter int BITS       = 128,
   parameter int WORD_DEPTH = 256,
@@ -57,6 +58,19 @@ module fakeram_256x128 #(
     return 1'b1;
   endfunction
 
+  function automatic bit any_matches(input string path, input string patterns);
+    int start;
+    start = 0;
+    for (int i = 0; i <= patterns.len(); i++) begin
+      if (i == patterns.len() || patterns[i] == ",") begin
+        if (i > start && path_matches(path, patterns.substr(start, i - 1)))
+          return 1'b1;
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     string kind;
     string pattern;
@@ -64,7 +78,7 @@ module fakeram_256x128 #(
       kind = "none";
     if (!$value$plusargs("fault_instance=%s", pattern))
       pattern = "";
-    if (pattern != "" && path_matches($sformatf("%m"), pattern)) begin
+    if (any_matches($sformatf("%m"), pattern)) begin
       stuck_fault    = (kind == "stuck");
       coupling_fault = (kind == "coupling");
       if (stuck_fault || coupling_fault)
