@@ -40,6 +40,7 @@ bench:
 	tb/run.sh
 
 unit:
+	$(MAKE) -C tests/unit
 	$(MAKE) -C tests/unit_top
 
 # Proofs of RTL assertions by k-induction, each also run on a mutant that
