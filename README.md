@@ -192,7 +192,9 @@ Open:
   synthesis renamed or packed (1,140 of 6,325 in run 116; listed).
 - Icarus does not finish compiling the whole top RTL in the four-state
   reset check's 600 s, so that one run fails (listed); the top netlist and
-  the top RTL around the partition netlist pass.
+  the top RTL around the partition netlist pass. The time goes into
+  elaborating the multiplier's self-instantiating modules, eight times over
+  (`tests/README.rst`, section 1.1).
 - `make signoff` has not been run in one piece on this round's flow (its
   last one-piece run, 113, was at commit 9543f81). This round's results
   were built step by step, and the top was placed and routed on the
@@ -250,6 +252,7 @@ that commit.
 | `make handoff` | the hand-off views of `doc/integration.rst` in `build/handoff/` |
 | `make bench` | the top-level testbench, every run |
 | `make model-test` | the reference model's tests |
+| `make unit` | the unit benches of both levels (`tests/README.rst`, section 4) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage setup ECO with the IR relief, which gives the final database (variant `eco`) |
 | `make top-abstract`, `make top-final`, `make top-eco` | the partition's views for the top, the top to GDS, and its ECO (the M8 and M9 mesh straps, then a threshold-voltage setup ECO) |
