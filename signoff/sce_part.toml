@@ -70,6 +70,18 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
 # ----------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------
+
+# The partition alone, judged at its ports, where the top's own busy
+# flags and the XOR of eight partitions' sums cannot hide a fault. It
+# counts for coverage and mutants (tests/README.rst, section 3).
+[[extra_bench]]
+top      = "sce_part_ports_tb"
+files    = ["tb/sce_tb_gf.sv", "tests/unit/sce_part_ports_tb.sv"]
+plusargs = ["+test=sums +seed=1", "+test=sums +seed=2", "+test=extra_words +seed=3", "+test=full +seed=4"]
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
 // ======================================================================
 // sce_seq_store_index.sv
-// Sequencer against a copy whose store_index bit 9 stays 0
+// Sequencer equivalence with store_index bit 9 held
 // ======================================================================
 
 module sce_seq_store_index
