@@ -148,6 +148,39 @@ module tap_test;
     go(1'b0);
   endtask
 
+  // trst_n falls just after a rising edge in Shift-DR or Shift-IR. The
+  // controller is in Test-Logic-Reset at once, so the falling edge that
+  // follows, before any rising edge, must show tdo_en and tdo low.
+  task automatic reset_in_shift(input bit shift_ir);
+    logic [63:0] captured;
+    go(1'b1);
+    if (shift_ir)
+      go(1'b1);
+    go(1'b0);
+    go(1'b0);
+    go(1'b0);
+    @(posedge tck);
+    #3;
+    if (tdo_en !== 1'b1) begin
+      $display("FAIL tdo_en %b in a shift state before trst_n", tdo_en);
+      errors++;
+    end
+    trst_n = 1'b0;
+    @(negedge tck);
+    edges_checked = edges_checked + 1;
+    if (tdo_en !== 1'b0 || tdo !== 1'b0) begin
+      $display("FAIL tdo_en %b, tdo %b on the first falling edge after trst_n at %0t", tdo_en, tdo, $time);
+      errors++;
+    end
+    tms = 1'b0;
+    repeat (6) @(negedge tck);
+    trst_n = 1'b1;
+    go(1'b0);
+    scan_dr(32, 64'h0, captured);
+    expect_value(shift_ir ? "IDCODE after trst_n in Shift-IR" : "IDCODE after trst_n in Shift-DR", captured,
+                 64'(IDCODE_VALUE));
+  endtask
+
   task automatic expect_value(input string what, input logic [63:0] seen, input logic [63:0] wanted);
     if (seen !== wanted) begin
       $display("FAIL %s: read %h, expected %h", what, seen, wanted);
@@ -212,6 +245,10 @@ module tap_test;
     go(1'b0);
     scan_dr(32, 64'h0, dr_out);
     expect_value("IDCODE after TMS reset", dr_out, 64'(IDCODE_VALUE));
+
+    // trst_n in each shift state
+    reset_in_shift(1'b0);
+    reset_in_shift(1'b1);
 
     // trst_n clears the refused bit
     @(negedge tck);
