@@ -202,8 +202,12 @@ Open:
   does (run 115).
 - The ECO's IR relief names two clock buffers of this tree; a tree built
   differently stops the step with an error rather than pass unrelieved.
-- Mutant survivors that no test reaches from the ports are listed with
-  their reasons in `tests/README.rst`, section 3.
+- The survivors of the sign-off mutant draw are listed in
+  `tests/README.rst`, section 3, each with the unit test, BIST run or
+  proof that now sees it, or the reason that none can. With the
+  partition's port bench as its extra bench, the partition's mutant item
+  catches 29 of 30 and 16 of 20; the survivors that only a unit test or a
+  proof sees stay in the draw.
 - The partition has 36,626 cells at synthesis against an estimate of 26,000,
   and the top 28,554 against 17,000; both are inside the sign-off ceilings.
 
