@@ -194,7 +194,9 @@ Open:
   every point; the top has not been routed or signed with these changes.
 - Icarus does not finish compiling the whole top RTL in the four-state
   reset check's 600 s, so that one run fails (listed); the top netlist and
-  the top RTL around the partition netlist pass.
+  the top RTL around the partition netlist pass. The time goes into
+  elaborating the multiplier's self-instantiating modules, eight times over
+  (`tests/README.rst`, section 1.1).
 - `make signoff` has not been run in one piece on this round's flow (its
   last one-piece run, 113, was at commit 9543f81). This round's results
   were built step by step, and the top was placed and routed on the
@@ -202,8 +204,12 @@ Open:
   does (run 115).
 - The ECO's IR relief names two clock buffers of this tree; a tree built
   differently stops the step with an error rather than pass unrelieved.
-- Mutant survivors that no test reaches from the ports are listed with
-  their reasons in `tests/README.rst`, section 3.
+- The survivors of the sign-off mutant draw are listed in
+  `tests/README.rst`, section 3, each with the unit test, BIST run or
+  proof that now sees it, or the reason that none can. With the
+  partition's port bench as its extra bench, the partition's mutant item
+  catches 29 of 30 and 16 of 20; the survivors that only a unit test or a
+  proof sees stay in the draw.
 - The partition has 36,626 cells at synthesis against an estimate of 26,000,
   and the top 28,554 against 17,000; both are inside the sign-off ceilings.
 
@@ -256,6 +262,7 @@ that commit.
 | `make handoff` | the hand-off views of `doc/integration.rst` in `build/handoff/` |
 | `make bench` | the top-level testbench, every run |
 | `make model-test` | the reference model's tests |
+| `make unit` | the unit benches of both levels (`tests/README.rst`, section 4) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage setup ECO with the IR relief, which gives the final database (variant `eco`) |
 | `make top-abstract`, `make top-final`, `make top-eco` | the partition's views for the top, the top to GDS, and its ECO (the M8 and M9 mesh straps, then a threshold-voltage setup ECO) |
