@@ -107,7 +107,7 @@ SIGNOFF_SUMMARY  = build/signoff_summary.txt
 SIGNOFF_PART_JOBS ?= 6
 FLOW_CORES_SIGNOFF ?= 14
 TOP_CORES_SIGNOFF  ?= 8
-OWN_CHECKS_EARLY = check-xprop check-scan check-vt check-bist check-floorplan
+OWN_CHECKS_EARLY = check-xprop check-scan check-vt check-bist check-gls check-floorplan
 OWN_CHECKS_LATE  = check-flat check-ir-top check-ir check-drc-top
 
 signoff:

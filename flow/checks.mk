@@ -25,7 +25,7 @@ TOP_FINAL_NETLIST  ?= $(firstword $(wildcard $(CHECKS_TOP_ECO).v $(CHECKS_TOP_RE
 FINAL_NETLISTS      = $(if $(and $(TOP_FINAL_NETLIST),$(PART_FINAL_NETLIST)),$(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST))
 
 # Each check prints one PASS or FAIL line an item and a final verdict
-.PHONY: check-xprop check-xprop-ci check-scan check-vt check-bist check-bist-rtl check-flat check-ir
+.PHONY: check-xprop check-xprop-ci check-scan check-vt check-bist check-bist-rtl check-gls check-flat check-ir
 .PHONY: check-floorplan check-own
 
 # ----------------------------------------------------------------------
@@ -140,6 +140,23 @@ check-bist-rtl:
 	$(CHECKS_ROOT)/scripts/bist_faults.sh --work $(CHECKS_WORK)/bist
 
 # ----------------------------------------------------------------------
+# BIST and TAP on the final netlists
+# ----------------------------------------------------------------------
+
+# The testbench's mbist and tap runs on the same netlists as check-bist,
+# in Verilator with cell models from Liberty. Injected faults stay with
+# check-bist, which runs the kit's four-state cell models in Icarus.
+GLS_NETLISTS ?= $(BIST_NETLISTS)
+GLS_THREADS  ?= 3
+
+check-gls:
+	@test -n "$(GLS_NETLISTS)" || { \
+	  echo "FAIL     build            no final netlist of both levels, set GLS_NETLISTS"; \
+	  echo "GLS FAIL"; exit 1; }
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/gls_bench.py --work $(CHECKS_WORK)/gls --threads $(GLS_THREADS) \
+	  $(addprefix --netlist ,$(GLS_NETLISTS))
+
+# ----------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------
 
@@ -250,7 +267,7 @@ check-drc-top:
 # All of them
 # ----------------------------------------------------------------------
 
-OWN_CHECKS = check-xprop check-scan check-vt check-bist check-flat check-ir-top check-ir check-floorplan check-drc-top
+OWN_CHECKS = check-xprop check-scan check-vt check-bist check-gls check-flat check-ir-top check-ir check-floorplan check-drc-top
 
 check-own:
 	@failed=""; \
