@@ -41,3 +41,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 115,2026-12-27,sce_top,eco,9.2,0,4.1,0,0,,"sce_dma zero flag (RTL), hold margin 20 ps, slew margin 40%, far clock sinks moved (33); placed and routed on the partition's global-route views of run 023 (14 passes, 76 min); routed base setup -75.9 ps in func behind an HB4 hold cell on u_dist/width_q; make top-eco: mesh straps and threshold-voltage ECO (16 swaps); slack figures from run 116's sign-off"
 116,2026-12-27,sce_top,signoff,9.2,0,4.1,0,3853,5483,"whole signoff of run 115's top on the partition of run 024: SIGNOFF OPEN, 25 pass; open only equiv (15 scan_in pins), rtl (name pairing), drc and ir (tool rows); setup, hold, port skew, clock slew, slew and levels met; own checks pass but the whole-top RTL four-state run; 71 min"
 117,2026-12-27,sce_top,place,56.35,0,-92.27,,,4557,"stitch on the RTL's partition scan pins (top flops before scan_out, pclk on chain 9 behind a DLLx1 lockup latch), chains 2,821 to 2,972 (was 252 to 5,137); synthesis keeps every flop and maps u_dist.credit per word (28,421 cells, was 28,554); trial equiv and rtl prove every point on the placed top (rtl 1,164 of 6,325 unproved on the earlier flow); hold before the tree"
+025,2026-12-27,sce_part,signoff,5.81,0,5.05,0,0,6074,"make signoff in a clean clone of fa346f9 (run 118): SRAM-grid vias with odd M4 enclosures, trunk clock buffers beside the M5 straps, no named IR relief; routed base setup -67.04 ps on HB4 cells of SRAM write data, make part-eco 21 swaps; whole signoff PASS (29 checks, die-area goal among them), IR 0.600% VDD and 0.759% VSS, port skew 24.2 ps, clock slew 32.5 ps; 34 min on 4 threads beside the top's build"
+026,2026-12-27,sce_part,route,22.00,0,1.98,0,0,,"trial on run 023's placement: SRAM clocks tapped to the registers' mean arrival with a repeater every 40 um; HB cells 2,937 (run 025: 3,552), none into SRAM inputs (11); setup +10.72 ps at global route (+0.11); routed base +22.00 ps before any ECO (run 025: -67.04); flow report only, not signed off"
