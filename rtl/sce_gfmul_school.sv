@@ -14,84 +14,113 @@ module sce_gfmul_school #(
   output logic [WIDTH-1:0] product
 );
 
-  logic [WIDTH-1:0] combined;
+  localparam int LEVELS     = $clog2(WIDTH);
+  localparam int LEVEL_BITS = WIDTH * WIDTH;
 
-  if (WIDTH == 1) begin : g_bit
-    assign combined = operand_a & operand_b;
-  end else begin : g_split
-    localparam int HALF = WIDTH / 2;
+  // Level l holds the products of every pair of 2^l-bit slices, slice i
+  // of operand_a times slice j of operand_b at node i * WIDTH / 2^l + j.
+  // The levels are computed in loops rather than as instances or generate
+  // blocks per node, because Icarus elaborates many small scopes in a time
+  // that grows far faster than their count.
+  logic [LEVELS:0][LEVEL_BITS-1:0] level_value;
+  logic [LEVELS:0][LEVEL_BITS-1:0] level_cut;
+  logic [LEVEL_BITS-1:0]            top_level;
 
-    logic [HALF-1:0] low_low;
-    logic [HALF-1:0] low_high;
-    logic [HALF-1:0] high_low;
-    logic [HALF-1:0] high_high;
-    logic [HALF-1:0] high_high_times_x;
+  function automatic bit is_cut(input int level);
+    return (1 << level) == FIRST_CUT_WIDTH || (1 << level) == SECOND_CUT_WIDTH;
+  endfunction
 
-    // Four half products
-    sce_gfmul_school #(
-      .WIDTH            (HALF),
-      .FIRST_CUT_WIDTH  (FIRST_CUT_WIDTH),
-      .SECOND_CUT_WIDTH (SECOND_CUT_WIDTH)
-    ) u_low_low (
-      .clk       (clk),
-      .operand_a (operand_a[HALF-1:0]),
-      .operand_b (operand_b[HALF-1:0]),
-      .product   (low_low)
-    );
+  // X(k-1) * (c0 + c1 * X(k-1)) = c1 + (c0 + X(k-2) * c1) * X(k-1), with
+  // X(-1) = 1, for an element of the given size in the low bits
+  function automatic logic [WIDTH-1:0] times_generator(input logic [WIDTH-1:0] element,
+                                                       input int               size);
+    logic [WIDTH-1:0] result;
+    logic [WIDTH-1:0] next;
+    result    = '0;
+    result[0] = element[size-1];
+    for (int w = 1; w < size; w = w * 2) begin
+      next = '0;
+      for (int i = 0; i < w; i++) begin
+        next[i]     = element[size-w+i];
+        next[w + i] = element[size-2*w+i] ^ result[i];
+      end
+      result = next;
+    end
+    return result;
+  endfunction
 
-    sce_gfmul_school #(
-      .WIDTH            (HALF),
-      .FIRST_CUT_WIDTH  (FIRST_CUT_WIDTH),
-      .SECOND_CUT_WIDTH (SECOND_CUT_WIDTH)
-    ) u_low_high (
-      .clk       (clk),
-      .operand_a (operand_a[HALF-1:0]),
-      .operand_b (operand_b[WIDTH-1:HALF]),
-      .product   (low_high)
-    );
+  function automatic logic [LEVEL_BITS-1:0] bit_products(input logic [WIDTH-1:0] a,
+                                                         input logic [WIDTH-1:0] b);
+    logic [LEVEL_BITS-1:0] nodes;
+    for (int i = 0; i < WIDTH; i++) begin
+      for (int j = 0; j < WIDTH; j++) begin
+        nodes[i * WIDTH + j] = a[i] & b[j];
+      end
+    end
+    return nodes;
+  endfunction
 
-    sce_gfmul_school #(
-      .WIDTH            (HALF),
-      .FIRST_CUT_WIDTH  (FIRST_CUT_WIDTH),
-      .SECOND_CUT_WIDTH (SECOND_CUT_WIDTH)
-    ) u_high_low (
-      .clk       (clk),
-      .operand_a (operand_a[WIDTH-1:HALF]),
-      .operand_b (operand_b[HALF-1:0]),
-      .product   (high_low)
-    );
+  // Four half products to one node, with X^2 = X(k-1) * X + 1
+  function automatic logic [LEVEL_BITS-1:0] next_level(input logic [LEVEL_BITS-1:0] below,
+                                                       input int                    level);
+    logic [LEVEL_BITS-1:0] nodes;
+    logic [WIDTH-1:0]      low_low;
+    logic [WIDTH-1:0]      low_high;
+    logic [WIDTH-1:0]      high_low;
+    logic [WIDTH-1:0]      high_high;
+    logic [WIDTH-1:0]      high_high_times_x;
+    int                    half;
+    int                    count;
+    half  = 1 << (level - 1);
+    count = WIDTH >> level;
+    nodes = '0;
+    for (int i = 0; i < count; i++) begin
+      for (int j = 0; j < count; j++) begin
+        low_low   = '0;
+        low_high  = '0;
+        high_low  = '0;
+        high_high = '0;
+        for (int k = 0; k < half; k++) begin
+          low_low[k]   = below[((2 * i) * 2 * count + 2 * j) * half + k];
+          low_high[k]  = below[((2 * i) * 2 * count + 2 * j + 1) * half + k];
+          high_low[k]  = below[((2 * i + 1) * 2 * count + 2 * j) * half + k];
+          high_high[k] = below[((2 * i + 1) * 2 * count + 2 * j + 1) * half + k];
+        end
+        high_high_times_x = times_generator(high_high, half);
+        for (int k = 0; k < half; k++) begin
+          nodes[(i * count + j) * 2 * half + k]        = low_low[k] ^ high_high[k];
+          nodes[(i * count + j) * 2 * half + half + k] = (low_high[k] ^ high_low[k]) ^ high_high_times_x[k];
+        end
+      end
+    end
+    return nodes;
+  endfunction
 
-    sce_gfmul_school #(
-      .WIDTH            (HALF),
-      .FIRST_CUT_WIDTH  (FIRST_CUT_WIDTH),
-      .SECOND_CUT_WIDTH (SECOND_CUT_WIDTH)
-    ) u_high_high (
-      .clk       (clk),
-      .operand_a (operand_a[WIDTH-1:HALF]),
-      .operand_b (operand_b[WIDTH-1:HALF]),
-      .product   (high_high)
-    );
-
-    // Reduction by X^2 = X(k-1) * X + 1
-    sce_gfmul_mulx #(
-      .WIDTH     (HALF),
-      .ADD_VALUE (1'b0)
-    ) u_mulx (
-      .value   (high_high),
-      .product (high_high_times_x)
-    );
-
-    assign combined[HALF-1:0]     = low_low ^ high_high;
-    assign combined[WIDTH-1:HALF] = (low_high ^ high_low) ^ high_high_times_x;
+  // Levels up from single bits, each taken from its register at a cut
+  always_comb begin
+    logic [LEVEL_BITS-1:0] current;
+    current = bit_products(operand_a, operand_b);
+    for (int level = 0; level <= LEVELS; level++) begin
+      if (level > 0)
+        current = next_level(current, level);
+      level_value[level] = current;
+      if (is_cut(level))
+        current = level_cut[level];
+    end
+    top_level = current;
   end
 
-  // Pipeline cut
-  if (WIDTH == FIRST_CUT_WIDTH || WIDTH == SECOND_CUT_WIDTH) begin : g_cut
-    always_ff @(posedge clk) begin
-      product <= combined;
+  assign product = top_level[WIDTH-1:0];
+
+  // Pipeline cuts
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int USED_BITS = LEVEL_BITS >> level;
+
+    if (is_cut(level)) begin : g_cut
+      always_ff @(posedge clk) begin
+        level_cut[level][USED_BITS-1:0] <= level_value[level][USED_BITS-1:0];
+      end
     end
-  end else begin : g_through
-    assign product = combined;
   end
 
 endmodule
