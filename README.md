@@ -65,7 +65,7 @@ figures are the flow's own estimates.
 
 ## Status
 
-The RTL was frozen at commit d19f247. Two RTL changes have been made
+The RTL was frozen at commit d19f247. Three RTL changes have been made
 since, each for a report or a failing test:
 
 - at commit a7f96a4: gate-level simulation of the top failed from random
@@ -79,6 +79,14 @@ since, each for a report or a failing test:
   that `make formal` proves by k-induction (and sees fail on a mutant).
   The partition's RTL did not change (36,626 cells at synthesis, as
   before).
+- the multiplier: the four-state check's whole-top RTL run timed out
+  because Icarus did not finish elaborating the self-instantiating
+  `sce_gfmul_karatsuba` and `sce_gfmul_school` in 600 s. Both are now
+  unrolled without recursion, with the same function, flops and latency
+  (proved by a Yosys equiv flow, `tests/README.rst` section 1.9). The top
+  RTL now compiles in about 40 s and the run passes. The partition
+  synthesizes to 36,532 cells (multiplier 19,367), and the databases of
+  runs 024 and 115 predate this change.
 
 Closed in this session:
 
@@ -192,11 +200,10 @@ Open:
   chains balanced to 2,821 to 2,972 flops, and the top's synthesis keeps
   every register. On the placed, unrouted top of run 117 both items prove
   every point; the top has not been routed or signed with these changes.
-- Icarus does not finish compiling the whole top RTL in the four-state
-  reset check's 600 s, so that one run fails (listed); the top netlist and
-  the top RTL around the partition netlist pass. The time goes into
-  elaborating the multiplier's self-instantiating modules, eight times over
-  (`tests/README.rst`, section 1.1).
+- The routed databases of runs 024 and 115 were built before the
+  multiplier was recoded, and their multiplier flops carry the old names.
+  Both levels must be rebuilt before the next sign-off run. The
+  four-state check's netlist runs were not repeated on the new RTL.
 - `make signoff` has not been run in one piece on this round's flow (its
   last one-piece run, 113, was at commit 9543f81). This round's results
   were built step by step, and the top was placed and routed on the
