@@ -318,9 +318,11 @@ The banks are the instances ``u_bank_a_lo``, ``u_bank_a_hi``, ``u_bank_b_lo``
 and ``u_bank_b_hi``, numbered 0 to 3 in that order. The partition was
 estimated at about 26,000 cells, about 17,000 of them in the multiplier. At
 ``BASE_WIDTH`` 8, the smallest width that the architecture accepts, it
-synthesizes to 36,630 cells, of which the multiplier takes 19,465 (run 025,
-section 2.2). The estimate was left behind at the multiplier, which came
-out 15% over its share, and at the unpack unit with the load FIFO (4,454),
+synthesized to 36,630 cells in run 025, of which the multiplier took 19,465
+(section 2.2). With the multiplier written without self-instantiating
+modules (commit 6b82a2d), the counts are 36,532 and 19,367, with the same
+1,096 flops in the multiplier. The estimate was left behind at the
+multiplier, which came out 14 to 15% over its share, and at the unpack unit with the load FIFO (4,454),
 the operand registers (2,916) and the port registers (2,520), which take
 most of the remaining 17,165 cells. The hold
 buffers of section 6.1 come on top of these counts.
