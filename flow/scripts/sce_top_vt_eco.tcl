@@ -29,6 +29,22 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# The written SDC keeps the port budgets' reference registers that the tree
+# step chose on placement parasitics. Sign-off chooses them on the routed
+# ones, and in run 118 that moved the AXI inputs' reference by about 32 ps:
+# this script read +8.78 ps where sign-off read -23.5 ps from m_axi_rvalid.
+# The project's SDC is read again once the SPEF is in, and the SPEF after
+# it, since a load set by the SDC is timed wrongly until then.
+set ::clock_tree_built 1
+set flow_directory [pwd]
+cd $::env(PROJECT_ROOT)
+read_sdc $::env(TOP_SDC)
+cd $flow_directory
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
 set setup_target 5.0
 set hold_floor   4.0
 set max_rounds   400
