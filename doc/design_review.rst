@@ -285,3 +285,53 @@ for any of them.
      - Each SRAM's clock takes the branch whose arrival, with a repeater
        every 40 um, comes closest to the registers' mean arrival.
      - slack item of the partition
+   * - I8
+     - The top's threshold-voltage ECO judged the AXI input paths against
+       the port budgets' reference register that the tree step had picked
+       on placement parasitics. It read +8.78 ps where sign-off read
+       -23.5 ps (run 118).
+     - moderate
+     - The ECO reads the project's SDC again once the routed SPEF is in
+       (``sce_top_vt_eco.tcl``). On run 118's database it then read
+       -22.49 ps and reached +6.44 ps.
+     - slack item at the top (not yet run with the fix)
+   * - I9
+     - One net of the top's ``scan_en`` tree, a BUFx16f with 106 loads in
+       the spine, left 66 SE pins over the slew limit after routing
+       (449.5 ps against 320 ps, run 118).
+     - moderate
+     - None yet. A fanout limit of 32 at global route gave 540 slew pins
+       and was not taken.
+     - electrical item at the top (open)
+   * - I10
+     - The four-state reset check of the whole top RTL timed out, because
+       Icarus elaborates the self-instantiating multiplier modules in time
+       that grows faster than linearly with their copies.
+     - minor
+     - The multiplier is written without self-instantiation, with the same
+       function, flops and latency (commit 6b82a2d).
+     - ``make check-xprop``, the Yosys equivalence run of
+       ``tests/README.rst`` section 1.9
+   * - I11
+     - The testbench's own ``tdo_en`` checker passed a top netlist whose
+       ``tdo_en`` was ORed with ``tck``.
+     - minor
+     - A monitor judges ``tdo_en`` at every ``tck`` edge in gate-level
+       simulation.
+     - ``make check-gls``
+   * - I12
+     - Nothing checked that the partition keeps its own wiring out of the
+       strip that the run-time SRAM abstract frees at the pin edge.
+     - minor
+     - An own check on the routed partition allows only landings on each
+       SRAM's own pins inside its outline.
+     - ``make check-sram-strip``
+   * - I13
+     - Eleven mutants survived the sign-off draw because the top's ports
+       mask them or the bench cannot plant the fault.
+     - minor
+     - A partition bench judged at its ports, a clock-gate test-enable
+       run, a ``tdo_en`` reset case, a BIST rows run and a proof for
+       ``store_index`` bit 9 see them, and the rest are left free by the
+       specification (``tests/README.rst``, section 3).
+     - ``make unit``, ``make formal``, ``make check-bist``
