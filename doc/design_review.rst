@@ -327,7 +327,7 @@ for any of them.
        SRAM's own pins inside its outline.
      - ``make check-sram-strip``
    * - I13
-     - Eleven mutants survived the sign-off draw because the top's ports
+     - Mutants survived the sign-off draw because the top's ports
        mask them or the bench cannot plant the fault.
      - minor
      - A partition bench judged at its ports, a clock-gate test-enable
