@@ -12,7 +12,11 @@
 # The worst VDD drop then lay in the AXI read-data cells on the bottom rows
 # of the spine (1.503% at 354.5, 6.5 um in run 116, 94% of the limit), 12 um
 # below the lowest VDD strap. Two VDD straps along the south edge above the
-# VSS pair took it to 1.199% on the same database (top_ir.py).
+# VSS pair took it to 1.199% on the same database (top_ir.py). In run 118
+# the worst VSS drop then lay at 363.4, 15.9 um (1.50%, 94% of the limit),
+# 10 um above the VSS pair, and a third VSS strap at 14.9 um took it to
+# 1.35% on that database (top_ir.py on the abstract's own pieces, which
+# read 1.298% VDD and 1.495% VSS before it, as sign-off did).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE) 6_final.sdc
 source $::env(PROJECT_ROOT)/flow/scripts/sce_top_mesh.tcl
@@ -20,7 +24,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/sce_top_mesh.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set offsets [lmap offset {-6.4 -3.2 3.2 6.4} { expr {round($offset * $dbu)} }]
-set south_ground [lmap y {1.7 4.9} { expr {round($y * $dbu)} }]
+set south_ground [lmap y {1.7 4.9 14.9} { expr {round($y * $dbu)} }]
 set south_power  [lmap y {8.1 11.3} { expr {round($y * $dbu)} }]
 mesh_add $block $offsets [dict create VSS $south_ground VDD $south_power]
 
