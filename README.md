@@ -27,7 +27,9 @@ pass, and the misses are setup at SS (-23.5 ps on an AXI input path),
 66 slew pins on one net of the `scan_en` tree, and the record of the
 changed figures, all in `signoff/pending`. The equiv and rtl items fail only
 because their pending rows of run 116 were still listed, which this commit
-removes.
+removes. The project's own checks on that run pass but for the
+whole-top RTL run of the four-state check (the multiplier before its
+recoding) and flat timing, which shows the same setup miss (runs/118).
 
 Run 118 is not a one-piece run of one commit: its clone was moved from
 commit fa346f9 to 71a4988 during the partition's detailed route, before
@@ -71,13 +73,19 @@ parasitics at SS, TT and FF and 5% OCV.
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 118 |
 | power at the workload | (for IR) | partition 42.17 mW, top 347.3 mW with its partitions | 025, 118 |
 | static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.600% VDD, 0.759% VSS; top 1.30% VDD, 1.50% VSS (sign-off, on the abstract's supply pieces) | 025, 118 |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.377% VDD, 2.818% VSS (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 025 and 118 |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels (at the top, equiv and rtl pass but for their stale pending rows) | 025, 118 |
 
 ## Open
 
-- Top setup at SS: -23.5 ps from `m_axi_rvalid` (run 118). The top's
-  threshold-voltage ECO now reads the SDC again on routed parasitics, as
-  sign-off does; on run 118's database it then reached +6.44 ps.
+- Top setup at SS: -23.5 ps from `m_axi_rvalid` (run 118), and -20 ps on
+  the same paths in flat timing (`make check-flat`, func and mbist at
+  slow). The top's threshold-voltage ECO now reads the SDC again on
+  routed parasitics, as sign-off does; on run 118's database it then
+  reached +6.44 ps.
+- The four-state check's whole-top RTL run of run 118 timed out on the
+  multiplier before its recoding; with the recoded multiplier it passes
+  (not yet on netlists built from it).
 - Top slew: 66 pins of one `scan_en` net in the spine (run 118). No fix
   has been found yet; a fanout limit at global route made it worse.
 - Top record: two recorded figures moved with the rebuilt top.
