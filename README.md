@@ -76,6 +76,22 @@ parasitics at SS, TT and FF and 5% OCV.
 | static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.377% VDD, 2.818% VSS (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 025 and 118 |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels (at the top, equiv and rtl pass but for their stale pending rows) | 025, 118 |
 
+## Closed
+
+- The partition signs off (run 025), with its IR met by moving the trunk
+  clock buffers beside the M5 straps rather than slowing named buffers
+  (commit 2a60622).
+- The top's equivalence and RTL comparison prove every point, with the
+  scan chains on the RTL's partition pins and balanced within 0.4% of their
+  mean, and every register name kept (commits 6dde806 and 0c633b7, run
+  118).
+- The top's drc passes with the SRAM grid's vias given legal M4 enclosures
+  (commit 3b03d9c), and its IR item passes on the abstract's supply pieces
+  (commit cb08c72), both in run 118; the `tool:` rows are gone.
+- The SRAM clock taps put no hold cell on an SRAM input, and the
+  partition's routed base meets setup with no ECO (commit 92e3b89, run
+  026, not yet signed).
+
 ## Open
 
 - Top setup at SS: -23.5 ps from `m_axi_rvalid` (run 118), and -20 ps on
@@ -89,6 +105,9 @@ parasitics at SS, TT and FF and 5% OCV.
 - Top slew: 66 pins of one `scan_en` net in the spine (run 118). No fix
   has been found yet; a fanout limit at global route made it worse.
 - Top record: two recorded figures moved with the rebuilt top.
+- Own checks of run 118: `check-flat` (the setup miss above) and the
+  whole-top RTL run of `check-xprop` (see Status), both in
+  `signoff/pending`.
 - `make signoff` must run again in one piece, with the SRAM clock taps of
   run 026 (the partition's routed base then meets setup with no ECO), the
   recoded multiplier and the ECO change above.
