@@ -139,10 +139,10 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit 9c6479f ran `.ci/run` with an empty HOME and
-an otherwise empty environment in 26 min 8 s, at low priority beside run
-118 (2026-12-27); only documents and records changed after that commit,
-and the top's ECO script, which CI does not run.
+SLVT share. A clean clone of commit 65b764d ran `.ci/run` with an empty HOME and
+an otherwise empty environment (`env -i` with PATH alone) on an idle
+machine and passed in 25 min 27 s (2026-12-27); only this README line
+changed after that commit.
 
 | command | result |
 |---|---|
