@@ -38,6 +38,16 @@ source $::env(FLOW_SCRIPTS)/clock_far_sinks.tcl
 move_far_sinks $block
 
 # ----------------------------------------------------------------------
+# Scan-enable tree
+# ----------------------------------------------------------------------
+
+# Each crowded net of the scan-enable tree gets local drivers (the reason
+# is in the script). Done ahead of the repair, which then sizes them.
+source $::env(FLOW_SCRIPTS)/scan_enable_split.tcl
+estimate_parasitics -placement
+scan_enable_split::run $block scan_en
+
+# ----------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------
 
