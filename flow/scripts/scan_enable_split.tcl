@@ -73,6 +73,10 @@ proc scan_enable_split::run {block port_name} {
   variable buffer_cell
   set added 0
   set count 0
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    error "scan_enable_split: no cell $buffer_cell"
+  }
   foreach net [tree_nets $block $port_name] {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -90,31 +94,33 @@ proc scan_enable_split::run {block port_name} {
     set net_name [$net getName]
     set group_list [groups $sinks]
     puts "scan_enable_split: $net_name, [llength $sinks] sinks in [llength $group_list] groups"
+    # The buffers are made in the database, which the timing graph
+    # follows, so that no instance name has to be looked up by pattern.
     foreach group $group_list {
-      set pins {}
       set sx 0
       set sy 0
       foreach sink $group {
-        lassign $sink x y iterm
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        set inst_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
-        set pin [get_pins "$inst_name/[[$iterm getMTerm] getName]"]
-        if {[llength $pin] != 1} {
-          error "scan_enable_split: pin of [[$iterm getInst] getName] not found"
-        }
-        lappend pins $pin
+        set sx [expr {$sx + [lindex $sink 0]}]
+        set sy [expr {$sy + [lindex $sink 1]}]
       }
       set n [llength $group]
-      set location [list [ord::dbu_to_microns [expr {$sx / $n}]] \
-                         [ord::dbu_to_microns [expr {$sy / $n}]]]
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
-        -load_pins $pins -location $location \
-        -buffer_name scan_enable_split_$count -net_name scan_enable_split_net_$count
+      set buffer [odb::dbInst_create $block $master scan_enable_split_$count]
+      set group_net [odb::dbNet_create $block scan_enable_split_net_$count]
+      $group_net setSigType SIGNAL
+      $buffer setLocation [expr {$sx / $n - [$master getWidth] / 2}] [expr {$sy / $n}]
+      $buffer setPlacementStatus PLACED
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
       incr count
       incr added
     }
   }
+  global_connect
   # The check that the split left no crowded net behind.
   foreach net [tree_nets $block $port_name] {
     set sinks 0
