@@ -300,9 +300,14 @@ for any of them.
        the spine, left 66 SE pins over the slew limit after routing
        (449.5 ps against 320 ps, run 118).
      - moderate
-     - None yet. A fanout limit of 32 at global route gave 540 slew pins
+     - The tree step cuts every net of the ``scan_en`` tree with more
+       than 24 sinks into compact groups with a local BUFx4f each
+       (``flow/scripts/scan_enable_split.tcl``, commit fe51a08; 322
+       buffers on run 118's placement). A trial from run 118's placement
+       read no slew pin at global route, against 41 in run 118. A fanout
+       limit of 32 for the whole design, tried before, gave 540 slew pins
        and was not taken.
-     - electrical item at the top (open)
+     - electrical item at the top
    * - I10
      - The four-state reset check of the whole top RTL timed out, because
        Icarus elaborates the self-instantiating multiplier modules in time

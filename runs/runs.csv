@@ -44,3 +44,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,2026-12-27,sce_part,signoff,5.81,0,5.05,0,0,6074,"make signoff in a clean clone of fa346f9 (run 118): SRAM-grid vias with odd M4 enclosures, trunk clock buffers beside the M5 straps, no named IR relief; routed base setup -67.04 ps on HB4 cells of SRAM write data, make part-eco 21 swaps; whole signoff PASS (29 checks, die-area goal among them), IR 0.600% VDD and 0.759% VSS, port skew 24.2 ps, clock slew 32.5 ps; 34 min on 4 threads beside the top's build"
 026,2026-12-27,sce_part,route,22.00,0,1.98,0,0,,"trial on run 023's placement: SRAM clocks tapped to the registers' mean arrival with a repeater every 40 um; HB cells 2,937 (run 025: 3,552), none into SRAM inputs (11); setup +10.72 ps at global route (+0.11); routed base +22.00 ps before any ECO (run 025: -67.04); flow report only, not signed off"
 118,2026-12-27,sce_top,signoff,-23.5,-217,5.2,0,0,5506,"make signoff started at fa346f9, clone moved to 71a4988 before the top (scan stitch on the RTL's partition pins, register names kept, south-edge VDD straps), partition of run 025; top routed in 10 passes (65 min); SIGNOFF FAIL, 25 pass: drc (no M4.W.3), ir (1.30%/1.50% on the abstract's supply pieces), macros, levels, die area pass, equiv and rtl fail only on stale pending rows; misses setup -23.5 ps from m_axi_rvalid (ECO read the written SDC's port reference), 66 slew pins on one scan_en net, record; 67 min"
+120,2026-12-27,sce_top,grt,-1.81,-3.48,,0,,,"trial of the scan-enable split (commit fe51a08) from run 118's placement and partition views (run 025), 4 threads: 322 BUFx4f added in the tree step; after the global-route repair no slew violation is left (run 118: 41, RSZ-0034 found 436 against 505 before repair), setup -1.81 ps (run 118: -54.97 ps), overflow 0; detailed route stopped in its second pass to leave the machine to make signoff (run 119), so no routed figure"
