@@ -19,7 +19,18 @@
 
 set block [ord::get_db_block]
 set skew_limit 20.0
-set reach      [ord::microns_to_dbu 40.0]
+# In run 027 (make signoff run 119) the moves were judged with the
+# register's old wire and a reach of 40 um, and 13 port registers went to
+# one leaf (clknet_leaf_13_clk_regs) whose buffer stood up to 38 um from
+# them: once routed, that leaf's far clock pins read 67.7 ps of slew at TT
+# (limit 60) and came about 50 ps after the port budget's reference, and
+# three input paths into them missed hold by 6.2 ps at FF. Run 025, which
+# passed, had moved four registers to one leaf. So the new leaf's buffer
+# must stand within 20 um of the register, a leaf takes at most four moved
+# registers, and a second trial route undoes every move that did not bring
+# its register nearer the mean.
+set reach      [ord::microns_to_dbu 20.0]
+set leaf_cap   4
 
 proc skew_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -116,6 +127,8 @@ foreach net [$block getNets] {
 }
 
 set moved 0
+set moves {}
+set taken [dict create]
 foreach pin $port_clock_pins {
   set arrival [skew_arrival $pin]
   if {$arrival eq "" || abs($arrival - $mean) <= $skew_limit} {
@@ -137,6 +150,9 @@ foreach pin $port_clock_pins {
     if {$other_root ne $root || $other eq [$net getName]} {
       continue
     }
+    if {[dict exists $taken $other] && [dict get $taken $other] >= $leaf_cap} {
+      continue
+    }
     if {abs($x - $other_x) + abs($y - $other_y) > $reach} {
       continue
     }
@@ -152,11 +168,36 @@ foreach pin $port_clock_pins {
   }
   $iterm disconnect
   $iterm connect [$block findNet $best]
+  dict incr taken $best
+  lappend moves [list $pin $iterm [$net getName] $best $arrival]
   incr moved
   puts "Port skew: [get_full_name $pin] from [$net getName] at [format %.1f $arrival] ps to $best,\
         estimated [format %.1f $best_error] ps off the mean"
 }
 puts "Port skew: $moved port registers moved to another leaf"
+
+# A second trial route reads each moved register where it now is. A move
+# that left its register no nearer the mean is undone.
+if {$moved > 0} {
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  lassign [skew_mean $port_clock_pins] count mean_moved worst_moved
+  puts "Port skew: after the moves, mean [format %.1f $mean_moved] ps, worst [format %.1f $worst_moved] ps off it"
+  set undone 0
+  foreach move $moves {
+    lassign $move pin iterm from to before
+    set after [skew_arrival $pin]
+    if {$after eq "" || abs($after - $mean) >= abs($before - $mean)} {
+      $iterm disconnect
+      $iterm connect [$block findNet $from]
+      incr undone
+      puts "Port skew: [[$iterm getInst] getName] back to $from (on $to it read [expr {$after eq "" ? "no arrival" : [format %.1f $after]}] ps)"
+    } else {
+      puts "Port skew: [[$iterm getInst] getName] on $to reads [format %.1f $after] ps (was [format %.1f $before])"
+    }
+  }
+  puts "Port skew: $undone of $moved moves undone"
+}
 
 # The moved registers' paths are timed again on placement parasitics and
 # repaired, as after the tree.
