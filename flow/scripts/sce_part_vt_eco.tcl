@@ -5,7 +5,8 @@
 
 # Reads the routed partition (6_1_fill.odb of the ECO variant, copied from
 # the routed base with its SPEF) and swaps cells on paths that miss setup
-# at the slow corner to a faster flavour of the same cell (R to L to SL).
+# at the slow corner, and the drivers of pins over the slew limit, to a
+# faster flavour of the same cell (R to L to SL).
 # ASAP7's flavours of a cell share one footprint and one set of pin
 # shapes, so no wire moves and the routed database stays clean; only the
 # GDS is written again.
@@ -148,6 +149,90 @@ proc repair_setup_by_vt {setup_target hold_floor max_rounds} {
 }
 
 repair_setup_by_vt $setup_target $hold_floor $max_rounds
+
+# ----------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------
+
+# In run 027 one pin stayed over the 320 ps slew limit after routing
+# (u_bank_a_lo/_0970_/A2, 325.5 ps at SS): a BUFx2 from placement repair
+# drives it over 91 um of wire. The driver of each pin over the limit is
+# given a faster flavour, which drives harder on the same footprint, if the
+# pin's slew then falls and setup and hold stay where the repair above left
+# them or above its targets. A violator line that cannot be read stops the
+# ECO, so that no pin is passed over unseen.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+      lappend violators [list $pin $slew $slack]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "VT ECO: unread slew violator line: $line"
+    }
+  }
+  return $violators
+}
+
+proc pin_slew {name} {
+  foreach entry [slew_violators] {
+    if {[lindex $entry 0] eq $name} {
+      return [lindex $entry 1]
+    }
+  }
+  return 0.0
+}
+
+proc repair_slew_by_vt {setup_floor hold_floor} {
+  set swapped 0
+  foreach entry [slew_violators] {
+    lassign $entry name slew
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "VT ECO: slew violator $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "VT ECO: $name at $slew ps has no single driving pin"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]
+        || [regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+      puts "VT ECO: $name at $slew ps is driven by [$inst getName], which is not swapped"
+      continue
+    }
+    # Up to two steps, R to L to SL
+    for {set step 0} {$step < 2} {incr step} {
+      set old_master [$inst getMaster]
+      set new_master [faster_master [$old_master getName]]
+      if {$new_master eq ""} {
+        break
+      }
+      replace_cell $cell [lindex [get_lib_cells */[$new_master getName]] 0]
+      set after [pin_slew $name]
+      if {$after < $slew && [worst_setup] >= $setup_floor && [worst_hold] >= $hold_floor} {
+        incr swapped
+        puts "VT ECO: [$inst getName] [$old_master getName] to [$new_master getName],\
+              slew at $name $slew to [expr {$after == 0.0 ? "within the limit" : "$after ps"}]"
+        set slew $after
+        if {$after == 0.0} {
+          break
+        }
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */[$old_master getName]] 0]
+        puts "VT ECO: [$inst getName] to [$new_master getName] undone (slew at $name $after ps)"
+        break
+      }
+    }
+  }
+  puts "VT ECO: $swapped cells swapped for slew, [llength [slew_violators]] slew pins left"
+}
+
+repair_slew_by_vt [expr {min($setup_target, [worst_setup])}] $hold_floor
 
 puts "VT ECO: end, setup [format %.2f [worst_setup]] ps, hold [format %.2f [worst_hold]] ps"
 report_tns
