@@ -404,8 +404,10 @@ supply landings                 438, within the supply bars
 other shapes on M1 to M4        none
 ==============================  =========================================
 
-At the top, sign-off's DRC reads the empty SRAM cells inside the partition's
-GDS, so each supply-bar enclosure of the partition stands alone and is
-flagged as M4.W.3 (3,853 markers in run 116, all on SRAM pin metal, which
-``make check-drc-top`` confirms). With a memory's own layout the
-enclosures merge into its bars, and the chip's DRC must be run with it.
+At the top, sign-off's DRC reads the empty SRAM cells inside the
+partition's GDS. The partition's grid therefore puts its own M4 enclosure
+on each VIA45 of the SRAM supply stacks, 264 nm tall, an odd multiple of
+the 24 nm minimum width, so that each stack is legal on its own
+(``flow/scripts/sce_part_pdn_vias.tcl``; 1,752 vias). With a memory's own
+layout these enclosures lie inside its supply bars, and the chip's DRC
+must be run with that layout.

@@ -45,3 +45,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-27,sce_part,route,22.00,0,1.98,0,0,,"trial on run 023's placement: SRAM clocks tapped to the registers' mean arrival with a repeater every 40 um; HB cells 2,937 (run 025: 3,552), none into SRAM inputs (11); setup +10.72 ps at global route (+0.11); routed base +22.00 ps before any ECO (run 025: -67.04); flow report only, not signed off"
 118,2026-12-27,sce_top,signoff,-23.5,-217,5.2,0,0,5506,"make signoff started at fa346f9, clone moved to 71a4988 before the top (scan stitch on the RTL's partition pins, register names kept, south-edge VDD straps), partition of run 025; top routed in 10 passes (65 min); SIGNOFF FAIL, 25 pass: drc (no M4.W.3), ir (1.30%/1.50% on the abstract's supply pieces), macros, levels, die area pass, equiv and rtl fail only on stale pending rows; misses setup -23.5 ps from m_axi_rvalid (ECO read the written SDC's port reference), 66 slew pins on one scan_en net, record; 67 min"
 120,2026-12-27,sce_top,grt,-1.81,-3.48,,0,,,"trial of the scan-enable split (commit fe51a08) from run 118's placement and partition views (run 025), 4 threads: 322 BUFx4f added in the tree step; after the global-route repair no slew violation is left (run 118: 41, RSZ-0034 found 436 against 505 before repair), setup -1.81 ps (run 118: -54.97 ps), overflow 0; detailed route stopped in its second pass to leave the machine to make signoff (run 119), so no routed figure"
+027,2026-12-27,sce_part,signoff,17.41,0,-6.23,0,0,6043,"partition of make signoff run 119 (clone of 9f98dcf, 11 threads): SRAM clock taps of run 026, recoded multiplier (36,528 cells); routed clean in 5 passes (37 min); routed base setup -18.71 ps at u_bank_a_hi addr_in[1], make part-eco 3 swaps to +17.41 ps; 3,096 HB cells (run 025: 3,552); whole signoff FAIL, 25 pass: hold -6.23 ps at FF on 3 input paths, clock-pin slew 67.7 ps at TT (6 pins on one leaf that the port-skew moves loaded with 13 registers), one slew pin 325.5 ps (a BUFx2 over 91 um); IR 0.554% VDD and 0.614% VSS, port skew 24.4 ps, power 42.34 mW, record passed; 25 min on 6 threads"
+028,2026-12-27,sce_part,signoff,12.21,,-14.29,0,,,"trial from run 027's placement with the port-skew moves bounded (commit c2d0316: new leaf within 20 um, four a leaf, second trial route) and the slew ECO (896127a), 4 threads: 7 registers moved, none undone; routed clean in 7 passes; ECO 1 swap, no slew pin; signoff --only parasitics,slack,clocks,electrical: clocks PASS (clock-pin slew 26.3 ps, port skew 22.4 ps), electrical PASS, slack FAIL on hold -14.29 ps at FF (16 endpoints) and -6.95 ps at TT, all from input ports into u_io registers"
