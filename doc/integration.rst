@@ -233,24 +233,58 @@ only through the top's grid, which the delivered top GDS already contains.
 
 The static IR limit is 3% per rail at 1.25 times the power-virus power,
 counted from the bumps, so any drop in the package and bumps is the chip's.
-The drops of the two levels add, and the limit is shared between them as
-listed below with the figures measured at 1.25 times the workload. The
-figures are estimates, because each SRAM is taken at 4 mW.
+The drops of the two levels add: a cell's drop is at most the partition's
+worst drop plus the top's worst drop at that partition's pins, so the sum
+of the two worst drops bounds the drop at any cell. The limit is shared
+between the levels as listed below, with the figures of ``make check-ir``
+at 1.25 times the workload (all eight partitions evaluating random
+operands in one slot while the DMA loads the other at full rate). Every
+figure is an estimate, because each SRAM is taken at 4 mW.
 
-==============  ========  ==========  ==========  ===========================
-level           limit     VDD         VSS         source
-==============  ========  ==========  ==========  ===========================
-``sce_part``    1.0%      0.95%       0.96%       sign-off's maps, run 024
-``sce_top``     2.0%      1.88%       1.78%       ``make check-ir-top``, run
-                                                  116
-both            3.0%      2.832%      2.738%      ``make check-ir``, run 116
-==============  ========  ==========  ==========  ===========================
+@@IRTABLE@@
 
-At the workload's own power the levels read 0.762% and 0.765% in the
-partition and 1.503% and 1.426% in the top, against 0.8% and 1.6%. The top's
-figure comes from the project's own solver, because sign-off's IR item feeds
-each partition at the middle of its whole-length pin rectangles
-(``signoff/pending``). The maps are in the hand-off (section 9).
+8.3 IR maps
+-----------
+
+Each map below is the static drop of one rail at 1.25 times the workload,
+from blue (none) to red (the level's share of the limit), with the feed
+points in white: the partition's seven M6 supply pins, and the top's bump
+feed points along the M9 straps under each pad. The maps were drawn by
+``make check-ir`` in run 119.
+
+@@IRMAPS@@
+
+The straps and vias added for hot spots are listed below. None of them
+carries a signal, and no clock buffer was slowed for IR.
+
+=========  =============================================  ==================
+level      added                                          for
+=========  =============================================  ==================
+partition  none: the trunk clock buffers are moved        the drop under two
+           beside the M5 straps, four rows off the        stacked trunk
+           core's edge, by query in the tree step         buffers (0.808% in
+           (``sce_part_cts_repair.tcl``)                  run 023)
+partition  the SRAM clocks' BUFx12 repeaters every 40 um  SRAM clock timing;
+           (``sce_part_cts_repair.tcl``)                  they also spread
+                                                          the SRAM clock
+                                                          current (VSS
+                                                          0.759% in run 025,
+                                                          0.614% in run 027)
+top        M8 and M9 straps of 1.6 um, 3.2 and 6.4 um     the drop between
+           to either side of every bump-mesh strap, on    bump lines
+           the strap's net, with via arrays to every      (2.3% VDD and 3.5%
+           crossing strap of that net below               VSS in run 107)
+           (``sce_top_eco_mesh.tcl``)
+top        M8 straps of 1.6 um across the die along the   the spine's AXI
+           south edge: VSS at y = 1.7, 4.9 and 14.9 um,   rows, which no
+           VDD at y = 8.1 and 11.3 um, with via arrays    bump line reaches
+           to the M7 straps below and the M9 straps       below y = 50 um
+           above                                          (1.503% VDD in
+                                                          run 116, 1.50% VSS
+                                                          in run 118)
+top        in all, 165 straps and 7,581 via arrays        (run 119's ECO
+                                                          log)
+=========  =============================================  ==================
 
 9 Hand-off views
 ================

@@ -99,7 +99,56 @@ taps, whose repeaters spread the SRAM clock current.
 4 Top (run 119)
 ===============
 
-@@TOP@@
+The top was synthesized with every register kept (28,421 cells) and
+stitched into the 16 chains of run 118. In its tree step the scan-enable
+split added 299 BUFx4f (commit fe51a08), and hold repair put in 3,016
+buffers (run 118: 1,951) and global route 170 more, with no overflow. The
+global route's repair left no slew violation (run 118: 41) and setup at
+-0.04 ps (run 118: -54.97 ps). Detailed routing took 28 passes and 71 min
+on 8 threads (15,689, 3,225, 3,001, 380, 208, then a tail of fewer than
+200 that reached 0), with a peak of 20.6 GB. ``make top-eco`` added 165
+mesh straps with 7,581 via arrays. Its threshold-voltage step, which now
+reads the project's SDC after the SPEF, read setup +7.23 ps and hold
++6.06 ps and swapped no cell.
+
+The whole sign-off ended SIGNOFF FAIL with 27 checks passed and two
+failed, both listed in ``signoff/pending``:
+
+- levels: the partition's report of run 027 says FAIL;
+- record: ``excepted_endpoints`` 2,064 against 2,028 recorded from run
+  116, which must match; the count moved with the top's synthesis that
+  keeps every register and with the lockup latch on chain 9.
+
+Every item that run 118 missed now passes: setup at SS is +5.90 ps (run
+118: -23.5 ps), and no pin is over the slew limit (run 118: 66 pins on one
+``scan_en`` net).
+
+==========================  =========================================
+figure                      run 119
+==========================  =========================================
+setup, worst at SS          +5.90 ps in func and mbist, ``m_axi_wready``
+                            to ``u_dist/page_beat[5]``; +142.9 ps in shift
+hold                        +6.18 ps at FF, +18.2 ps at TT, +33.9 ps at
+                            SS, between row stations of the sum chain
+port-register skew          44.0 ps on ``clk`` (limit 46.85), 2.5 ps on
+                            ``pclk``, 2.3 ps on ``tck``
+clock-pin slew at TT        31.4 ps (limit 60)
+slew and capacitance        no pin over; worst slew 276.3 ps at SS
+power at the workload       348.6 mW with the partitions at 42.34 mW each
+IR drop                     1.195% VDD at ``clkbuf_leaf_78_clk_regs``
+                            (354.4, 7.0 um), 1.340% VSS at ``hold6629``
+                            (363.8, 5.1 um), limit 1.6%, with the
+                            partitions fed at the abstract's supply
+                            pieces and the bumps as sources
+drc                         PASS (258 rules; 3,072 s)
+equiv, rtl, lvs, gatesim    PASS
+cells                       25,653 at sign-off's count, buffers and ties
+                            aside (28,421 synthesized)
+die area                    225,126 um2 (goal met)
+==========================  =========================================
+
+The worst VSS drop fell from 1.50% in run 118 to 1.340% with the third
+south VSS strap; VDD is 1.195% against 1.30%.
 
 5 Own checks
 ============

@@ -22,13 +22,13 @@ sce_top,bench_virus_start_ns,1800
 sce_top,cell_area_um2,5483.48
 sce_top,core_area_um2,223336
 sce_top,die_area_um2,225126
-sce_top,excepted_endpoints,2028
+sce_top,excepted_endpoints,2064
 sce_top,exceptions,16
-sce_top,hold_slack_ns,0.004138
+sce_top,hold_slack_ns,0.006176
 sce_top,max_delays_ns,0.937
 sce_top,period_ns,0.937
 sce_top,power_mw,347.779
-sce_top,setup_slack_ns,0.009231
+sce_top,setup_slack_ns,0.005901
 sce_top,synth_cells,28554
 sce_top,timed_endpoints,47004
 sce_top,wire_length_um,666742

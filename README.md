@@ -14,29 +14,35 @@ moves one 512-bit beat a cycle. The specification is `doc/spec.rst`, the
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 118, with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 119, with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
-The partition `sce_part` is **signed off**: its whole `signoff run` in
-`make signoff` ends SIGNOFF PASS with 29 checks (run 025). The top
-`sce_top`, and so the design, is **not signed off**. Its whole run in the
-same `make signoff` (run 118) ends SIGNOFF FAIL with 25 checks passed:
-equivalence, the RTL comparison, drc, IR, LVS, levels and the die-area goal
-pass, and the misses are setup at SS (-23.5 ps on an AXI input path),
-66 slew pins on one net of the `scan_en` tree, and the record of the
-changed figures, all in `signoff/pending`. The equiv and rtl items fail only
-because their pending rows of run 116 were still listed, which this commit
-removes. The project's own checks on that run pass but for the
-whole-top RTL run of the four-state check (the multiplier before its
-recoding) and flat timing, which shows the same setup miss (runs/118).
+The design is **not signed off**. Its last `make signoff`, run 119, ran in
+one piece in a clean clone of commit 9f98dcf with an empty `build/` and an
+empty HOME (`runs/119-make-signoff.rst`):
 
-Run 118 is not a one-piece run of one commit: its clone was moved from
-commit fa346f9 to 71a4988 during the partition's detailed route, before
-any top step (runs/118). The flow has changed since for the two top
-misses in part, for the SRAM clock taps (run 026) and for the recoded
-multiplier, so `make signoff` must be run again in one piece before a
-sign-off can be claimed.
+- The partition `sce_part` (run 027) ends SIGNOFF FAIL with 25 checks
+  passed. It misses hold at FF by 6.23 ps on three input paths into
+  `u_io`, clock-pin slew at TT on six pins of one leaf (67.7 ps against
+  60 ps), and the slew limit on one pin (325.5 ps against 320 ps).
+- The top `sce_top` (run 119) ends SIGNOFF FAIL with 27 checks passed. It
+  fails only on levels, since the partition fails, and on its record,
+  where the count of excepted endpoints moved with the changes that keep
+  every register and add the chain-9 lockup latch. Setup (+5.90 ps), hold
+  (+6.18 ps), slew, clocks, drc, IR, equivalence, the RTL comparison and
+  LVS pass.
+- The project's own checks pass but for `check-sram-strip` (three
+  partition shapes inside SRAM outlines) @@OWNLATE@@.
+
+Every miss is in `signoff/pending` with its figure and cause. Three flow
+changes were made after run 119 for the partition's misses and have not
+been run in `make signoff`: bounded port-skew moves in the tree step
+(commit c2d0316), a slew repair in the partition ECO (commit 896127a) and
+a flow-only hold margin of 20 ps on the control inputs (commit 51e9eda).
+Trial run 028 from run 027's placement, with the first two, passed the
+clocks and electrical items but read hold -14.29 ps at FF on input paths;
+@@029@@
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -46,77 +52,75 @@ setup at the top in run 113, proved by `make formal`), and the
 multiplier written without self-instantiating modules (commit 6b82a2d,
 the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). Runs 025 and 118 predate the last change.
+1.9). Run 119 includes all three.
+
+Release 1.0 is not marked, since no `make signoff` has signed both levels.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`, table in `runs/runs.csv`).
-The partition's figures are those of run 025 (flow of commit fa346f9)
-and the top's those of run 118 (flow of commit 71a4988), both from the
-`make signoff` of 2026-12-27 described in `runs/118-make-signoff.rst`. The
-own checks' figures come from the same run. Sign-off figures come from `signoff run` with extracted
-parasitics at SS, TT and FF and 5% OCV.
+The partition's figures are those of run 027 and the top's those of run
+119, both from the `make signoff` of commit 9f98dcf; the own checks'
+figures come from the same run. Sign-off figures come from `signoff run`
+with extracted parasitics at SS, TT and FF and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +5.8 ps; top -23.5 ps in func and mbist (18 endpoints), +129.9 ps in shift | 025, 118 |
-| hold at FF, TT and SS | slack >= 0 | partition +5.0 ps; top +5.2 ps (SS), +7.2 ps (FF), +14.9 ps (TT) | 025, 118 |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 24.2 ps; top 36.7 ps | 025, 118 |
-| clock-pin slew at TT | at most 60 ps | partition 32.5 ps; top 32.5 ps | 025, 118 |
-| slew and capacitance | Liberty limits (320 ps) | partition 0 pins over; top 66 pins over, worst 449.5 ps, all on one `scan_en` net | 025, 118 |
-| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 025, 118 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; 93.3% of mutants at each level | 025, 118 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,626 synthesized, 43,281 placed (36,532 synthesized with the recoded multiplier) | 025 |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 38,340 placed | 118 |
-| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 025, 118 |
-| SLVT share | at most 32% of cells | partition 19.55%, top 20.70% | `make check-vt`, 118 |
-| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 118 |
-| power at the workload | (for IR) | partition 42.17 mW, top 347.3 mW with its partitions | 025, 118 |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.600% VDD, 0.759% VSS; top 1.30% VDD, 1.50% VSS (sign-off, on the abstract's supply pieces) | 025, 118 |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.377% VDD, 2.818% VSS (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 025 and 118 |
-| LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels (at the top, equiv and rtl pass but for their stale pending rows) | 025, 118 |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +17.4 ps; top +5.9 ps in func and mbist, +142.9 ps in shift | 027, 119 |
+| hold at FF, TT and SS | slack >= 0 | partition -6.23 ps at FF (3 input paths), met at TT and SS; top +6.2 ps (FF), +18.2 ps (TT), +33.9 ps (SS) | 027, 119 |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 24.4 ps; top 44.0 ps | 027, 119 |
+| clock-pin slew at TT | at most 60 ps | partition 67.7 ps at 6 pins of one leaf; top 31.4 ps | 027, 119 |
+| slew and capacitance | Liberty limits (320 ps) | partition 1 pin at 325.5 ps; top 0 pins over | 027, 119 |
+| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 027, 119 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; 93.3% of mutants at each level | 027, 119 |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 42,724 final | 027 |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 38,264 final | 119 |
+| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 027, 119 |
+| SLVT share | at most 32% of cells | partition 19.68%, top 20.79% | `make check-vt`, 119 |
+| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 119 |
+| power at the workload | (for IR) | partition 42.34 mW, top 348.6 mW with its partitions | 027, 119 |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.554% VDD, 0.614% VSS; top 1.195% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 027, 119 |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | @@IRSUM@@ (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 119 |
+| LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 027, 119 |
+| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes | `make check-gls`, `make check-bist`, 119 |
 
 ## Closed
 
-- The partition signs off (run 025), with its IR met by moving the trunk
-  clock buffers beside the M5 straps rather than slowing named buffers
-  (commit 2a60622).
+- The top's setup and slew misses of run 118: its ECO judges port paths
+  from the project's SDC on routed parasitics (commit 80a9c57), and each
+  crowded `scan_en` net gets local drivers in the tree step (commit
+  fe51a08); run 119 passes both.
 - The top's equivalence and RTL comparison prove every point, with the
   scan chains on the RTL's partition pins and balanced within 0.4% of their
-  mean, and every register name kept (commits 6dde806 and 0c633b7, run
-  118).
+  mean, and every register name kept (commits 6dde806 and 0c633b7).
 - The top's drc passes with the SRAM grid's vias given legal M4 enclosures
   (commit 3b03d9c), and its IR item passes on the abstract's supply pieces
-  (commit cb08c72), both in run 118; the `tool:` rows are gone.
-- The SRAM clock taps put no hold cell on an SRAM input, and the
-  partition's routed base meets setup with no ECO (commit 92e3b89, run
-  026, not yet signed).
+  (commit cb08c72); no `tool:` row is left.
+- The partition's IR is met without slowing any clock buffer (commit
+  2a60622), and the SRAM clock taps put no hold cell on an SRAM input
+  (commit 92e3b89; 3,096 HB cells in run 027 against 3,552 in run 025).
+- The four-state check passes on the whole-top RTL with the recoded
+  multiplier (run 119).
 
 ## Open
 
-- Top setup at SS: -23.5 ps from `m_axi_rvalid` (run 118), and -20 ps on
-  the same paths in flat timing (`make check-flat`, func and mbist at
-  slow). The top's threshold-voltage ECO now reads the SDC again on
-  routed parasitics, as sign-off does; on run 118's database it then
-  reached +6.44 ps.
-- The four-state check's whole-top RTL run of run 118 timed out on the
-  multiplier before its recoding; with the recoded multiplier it passes
-  (not yet on netlists built from it).
-- Top slew: 66 pins of one `scan_en` net in the spine (run 118). No fix
-  has been found yet; a fanout limit at global route made it worse.
-- Top record: two recorded figures moved with the rebuilt top.
-- Own checks of run 118: `check-flat` (the setup miss above) and the
-  whole-top RTL run of `check-xprop` (see Status), both in
-  `signoff/pending`.
-- `make signoff` must run again in one piece, with the SRAM clock taps of
-  run 026 (the partition's routed base then meets setup with no ECO), the
-  recoded multiplier and the ECO change above.
-- `check-gls` and `check-sram-strip` were added after run 118 and ran on
-  the databases of runs 024 and 115, where both pass.
+- Partition hold at FF on the control inputs into `u_io` (run 027:
+  -6.23 ps; trial run 028: -14.29 ps). The registers are clocked after the
+  port budget's reference and routing takes about 20 ps of the flow's hold
+  margin on those short paths. Commit 51e9eda gives the flow 20 ps more on
+  those inputs; it has not been signed.
+- Partition clock-pin slew and one slew pin (run 027): mended in commits
+  c2d0316 and 896127a, shown in trial run 028, not yet in `make signoff`.
+- The top's level check, until the partition passes, and its record, whose
+  figures were recorded again from run 119's final top.
+- `check-sram-strip`: three partition M4 shapes inside SRAM outlines
+  (run 027); nothing in the flow keeps the freed strip to pin landings.
+- The top's port-register skew is 44.0 ps against 46.85 ps (94% of the
+  limit).
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
-- The partition is 41% and the top 67% over their planned cell counts,
+- The partition is 40% and the top 67% over their planned cell counts,
   inside the sign-off ceilings (`doc/spec.rst`, sections 1, 4.1 and 5).
 
 ## Tools
