@@ -241,7 +241,26 @@ at 1.25 times the workload (all eight partitions evaluating random
 operands in one slot while the DMA loads the other at full rate). Every
 figure is an estimate, because each SRAM is taken at 4 mW.
 
-@@IRTABLE@@
+==============  ========  ==========  ==========  ===========================
+level           limit     VDD         VSS         source
+==============  ========  ==========  ==========  ===========================
+``sce_part``    1.0%      0.692%      0.768%      sign-off's maps, run 027
+``sce_top``     2.0%      1.487%      1.669%      ``make check-ir-top``'s
+                                                  maps (the stand-in), run
+                                                  119
+``sce_top``     2.0%      1.494%      1.675%      sign-off's maps, run 119
+both            3.0%      2.179%      2.437%      ``make check-ir``, run 119,
+                                                  with the stand-in's top
+                                                  maps (2.186% and 2.443%
+                                                  with sign-off's)
+==============  ========  ==========  ==========  ===========================
+
+At the workload's own power, sign-off reads 0.554% VDD and 0.614% VSS in
+the partition and 1.195% and 1.340% in the top, against 0.8% and 1.6%.
+Sign-off's top IR item feeds each partition at the 2,072 pieces of its
+abstract's supply pins; ``make check-ir-top``, the project's own solver
+with each partition's current spread along its pins, reads 1.190% and
+1.336% and remains as a cross-check.
 
 8.3 IR maps
 -----------
@@ -252,7 +271,27 @@ points in white: the partition's seven M6 supply pins, and the top's bump
 feed points along the M9 straps under each pad. The maps were drawn by
 ``make check-ir`` in run 119.
 
-@@IRMAPS@@
+=========================================  =========================================
+map                                        worst drop at 1.25 times the workload
+=========================================  =========================================
+.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 0.692% (4.85 mV) at
+                                           (40.88, 49.14) um, the M1 rail under
+                                           ``u_bank_a_lo_sram_clock_buffer``; fed
+                                           at the 7 M6 supply pins
+.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.768% (5.38 mV) at
+                                           (40.88, 48.87) um, under the same
+                                           buffer; fed at the 7 M6 supply pins
+.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.487% (10.41 mV) at
+                                           (354.40, 7.02) um, under
+                                           ``clkbuf_leaf_78_clk_regs`` in the
+                                           spine's south rows; fed at 810 points
+                                           under the 90 VDD bumps (stand-in's map)
+.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.669% (11.69 mV) at
+                                           (363.91, 5.13) um, under
+                                           ``clkbuf_leaf_24_u_axi_master/read_data_clock``;
+                                           fed at 630 points under the 70 VSS
+                                           bumps (stand-in's map)
+=========================================  =========================================
 
 The straps and vias added for hot spots are listed below. None of them
 carries a signal, and no clock buffer was slowed for IR.

@@ -36,7 +36,28 @@ Against run 118 the flow had these changes:
 
 The steps are listed below from ``build/signoff_summary.txt``.
 
-@@STEPS@@
+==================  ====================================================
+step                verdict and time
+==================  ====================================================
+part-build          done in 69 min (11 threads)
+part-eco            done in 5 min (3 swaps, setup +17.41 ps in the flow)
+top-views           done in 1 min
+signoff sce_part    SIGNOFF FAIL, 25 checks passed, failed slack, clocks
+                    and electrical, 25 min on 6 threads beside the top's
+                    build
+top-build           done in 96 min (8 threads)
+top-eco             done in 5 min (165 mesh straps, no swap)
+signoff sce_top     SIGNOFF FAIL, 27 checks passed, failed levels and
+                    record, 51 min on 8 threads beside the early own
+                    checks
+own-checks-early    FAILED in 24 min, on check-sram-strip alone
+own-checks-late     FAILED in 21 min, on check-flat alone
+timing-record       done in under a minute
+handoff             done in under a minute, 90 files and their
+                    checksums, 643 MB
+==================  ====================================================
+
+The run ended at 16:23 with exit status 2, after 4 h 12 min.
 
 3 Partition (run 027)
 =====================
@@ -153,24 +174,168 @@ south VSS strap; VDD is 1.195% against 1.30%.
 5 Own checks
 ============
 
-@@OWN@@
+The own checks ran in ``make signoff`` as ``make check-own
+OWN_CHECKS="check-xprop check-scan check-vt check-bist check-gls
+check-floorplan check-sram-strip"`` and then ``make check-own
+OWN_CHECKS="check-flat check-ir-top check-ir check-drc-top"``, on the final
+databases and netlists of both levels (variant ``eco``) and the sign-off
+outputs of this run.
+
+================  ==========================================================
+check             result
+================  ==========================================================
+check-xprop       PASS, every run, the whole-top RTL among them (compile
+                  30 s, run 4 s, with the recoded multiplier)
+check-scan        PASS, 16 chains of 2,821 to 2,972 flops flushed, 0.4% over
+                  the mean, and the partition's 4 chains of 1,284 to 1,285
+check-vt          PASS, SLVT 19.68% of 42,724 cells (partition) and 20.79%
+                  of 38,264 (top)
+check-bist        PASS, see section 7
+check-gls         PASS, see section 7
+check-floorplan   PASS, utilization 51.2% in the band 42 to 52%
+check-sram-strip  FAIL, 3 partition shapes inside SRAM outlines off the
+                  pins: an M4 wire and a VIA45 of ``u_bank_b_lo/net4671``
+                  at x 40.008 to 40.067 um, y 51.32 um in
+                  ``u_bank_a_lo/u_sram``, and a VIA45 of ``u_unpack/_0059_``
+                  at x 40.008 to 40.019 um, y 16.70 um in
+                  ``u_bank_b_lo/u_sram``
+check-flat        FAIL, setup -9.1 ps at slow in func and mbist (4
+                  endpoints, -0.019 ns in all), ``m_axi_wready`` to
+                  ``u_dist/page_beat[5]``, the path on which sign-off reads
+                  +5.90 ps; shift and the fast corner pass, and hold is met
+                  everywhere (+12 ps at slow, +1 ps at fast). Why the flat
+                  run reads 15 ps less on this top-level path was not read
+check-ir-top      PASS, 1.190% VDD and 1.336% VSS at the workload, as
+                  sign-off's 1.195% and 1.340%
+check-ir          PASS, at 1.25 times the workload: partition 0.692% VDD and
+                  0.768% VSS, top 1.487% and 1.669% (the maps of
+                  check-ir-top), summed 2.179% and 2.437% against 3%
+                  (estimates, SRAM power taken as 4 mW a macro)
+check-drc-top     PASS, no M4.W.3 marker in sign-off's list
+================  ==========================================================
 
 6 Changes after the run
 =======================
 
-Both partition causes were mended after the run, and both changes were
-tried before the run ended; neither has been run in ``make signoff``.
+The partition's misses were worked on after the run. None of the changes
+below has been run in ``make signoff``.
 
 =================================  ==========================================
 change                             figure
 =================================  ==========================================
-port-skew moves: the new leaf's    run 028, from run 027's placement: 7
-buffer within 20 um, at most four  registers moved, four of them to one leaf,
-moved registers a leaf, and a      all confirmed by the second trial route;
-second trial route that undoes     @@028@@
-moves it does not confirm
-(commit c2d0316)
+port-skew moves: the new leaf's    run 028, from run 027's placement, with the
+buffer within 20 um, at most four  ECO change below: 7 registers moved, four
+moved registers a leaf, and a      to one leaf, all confirmed by the second
+second trial route that undoes     trial route; sign-off's clocks item passed
+moves it does not confirm          (clock-pin slew 26.3 ps, port skew
+(commit c2d0316)                   22.4 ps) and electrical passed, but hold
+                                   read -14.29 ps at FF (16 endpoints) and
+                                   -6.95 ps at TT, all from input ports
 the partition ECO gives the        on run 027's routed base, the BUFx2 went
 driver of each slew pin a faster   to SL and no slew pin was left, with setup
 flavour (commit 896127a)           and hold unchanged
+the flow's SDC takes the control   run 029, from run 027's placement with
+inputs 20 ps early at hold         both changes above: @@029@@
+(commit 51e9eda)
 =================================  ==========================================
+
+So the hold miss at the inputs is not the overloaded leaf's alone: the
+input registers in ``u_io`` are clocked 20 to 35 ps after the port budget's
+reference, and the flow's hold repair, which met those paths with its
+12 ps margin at global route, loses that margin in routing.
+
+7 Memory BIST and the TAP on the final netlists
+===============================================
+
+Both ran in the early own checks of this run, at commit 9f98dcf, on
+``build/flow_top/results/asap7/sce_top/eco/6_final.v`` and
+``build/flow/sce_part/results/asap7/sce_part/eco/6_final.v``.
+
+``make check-bist`` ran ``scripts/bist_faults.sh --work build/checks/bist
+--netlist`` with both netlists: MBIST over all 32 macros, without a fault,
+with a stuck bit and with a coupling fault in the project's faulty SRAM
+model, and the row case. Its lines:
+
+.. code-block:: text
+
+   PASS     none     netlist MBIST_STATUS 0x00000002, MBIST_FAIL 0x00000000 (163 s)
+   PASS     stuck    netlist MBIST_STATUS 0x00000006, MBIST_FAIL 0x00008000 (175 s)
+   PASS     coupling netlist MBIST_STATUS 0x00000006, MBIST_FAIL 0x00008000 (194 s)
+   PASS     rows     netlist MBIST_STATUS 0x00000006, MBIST_FAIL 0x80200401 (169 s)
+   BIST FAULTS PASS
+
+``make check-gls`` ran ``scripts/gls_bench.py --work build/checks/gls``
+with both netlists: the bench's MBIST run and its TAP runs (IDCODE,
+BYPASS, the MBIST registers) under gate-level simulation, with ``tdo_en``
+judged at every falling ``tck`` edge outside reset. Its lines:
+
+.. code-block:: text
+
+   PASS     mbist    MBIST_STATUS 0x00000002 and MBIST_FAIL 0x00000000 at the end of a run, tdo_en right at 1563 of 1564 falling tck edges, 22 changes at rising edges or trst_n (13 s)
+   PASS     tap      MBIST_STATUS 0x00000012 and MBIST_FAIL 0x00000000 at the end of a run, tdo_en right at 1190 of 1192 falling tck edges, 112 changes at rising edges or trst_n (13 s)
+   GLS PASS
+
+The edges left unjudged are those in TAP reset, which the script allows
+up to the number of resets. Sign-off's own gatesim item also passed at
+both levels (24 of 24 items).
+
+8 Timing in every mode
+======================
+
+``make timing-record`` (``scripts/timing_record.py``) wrote the tables
+below from this run's sign-off outputs and ``check-flat``. Slacks in ps.
+
+.. code-block:: text
+
+   sce_part       setup WNS  TNS  fail   hold WNS   TNS    fail
+   func    SS          17.4  0.0     0       16.4    0.0      0
+   func    TT         181.3  0.0     0        8.1    0.0      0
+   func    FF         273.4  0.0     0       -6.2  -13.0      3
+   shift   SS        9080.4  0.0     0       16.4    0.0      0
+   shift   TT        9244.3  0.0     0        8.1    0.0      0
+   shift   FF        9336.4  0.0     0       -6.2  -13.0      3
+   mbist   SS          17.4  0.0     0       16.4    0.0      0
+   mbist   TT         181.3  0.0     0        8.1    0.0      0
+   mbist   FF         273.4  0.0     0       -6.2  -13.0      3
+
+   sce_top        setup WNS  TNS  fail   hold WNS   TNS    fail
+   func    SS           5.9  0.0     0       33.9    0.0      0
+   func    TT         148.7  0.0     0       18.2    0.0      0
+   func    FF         222.7  0.0     0        6.2    0.0      0
+   shift   SS         142.9  0.0     0       33.9    0.0      0
+   shift   TT         381.1  0.0     0       18.2    0.0      0
+   shift   FF         512.1  0.0     0        6.2    0.0      0
+   mbist   SS           5.9  0.0     0       33.9    0.0      0
+   mbist   TT         148.7  0.0     0       18.2    0.0      0
+   mbist   FF         222.7  0.0     0        6.2    0.0      0
+
+   flat           setup WNS  TNS  fail   hold WNS   TNS    fail
+   func    slow        -9.0 -19.0    4       12.0    0.0      0
+   func    fast       195.0  0.0     0        1.0    0.0      0
+   shift   slow       143.0  0.0     0       12.0    0.0      0
+   shift   fast       512.0  0.0     0        1.0    0.0      0
+   mbist   slow        -9.0 -19.0    4       12.0    0.0      0
+   mbist   fast       195.0  0.0     0        1.0    0.0      0
+
+The worst path of each mode:
+
+- partition, func and mbist setup at SS: +17.4 ps, ``u_io/bist_en_q`` to
+  ``u_bank_a_hi/u_sram`` (address); shift setup +9,080.4 ps on the same
+  path;
+- partition, hold at FF in every mode: -6.2 ps, ``cmd_valid`` to
+  ``u_io/cmd_valid_q``;
+- top, func and mbist setup at SS: +5.9 ps, ``m_axi_wready`` to
+  ``u_dist/page_beat[5]``; shift setup +142.9 ps,
+  ``u_apb_regs/request_data[8]`` to ``u_ctrl/stage_invalid``;
+- top, hold at FF in every mode: +6.2 ps,
+  ``g_row[2].u_row_station/u_sum_reduce/chain_one[5]`` to the same bit of
+  ``g_row[1]``;
+- flat, func and mbist setup at slow: -9.1 ps, ``m_axi_wready`` to
+  ``u_dist/page_beat[5]``.
+
+9 Hand-off
+==========
+
+``make handoff`` ran as the last step in the clean clone and wrote 90
+files and their checksums, 643 MB, to ``build/handoff/`` (listed in
+``doc/integration.rst``, section 9), from this run's databases.

@@ -33,7 +33,9 @@ empty HOME (`runs/119-make-signoff.rst`):
   (+6.18 ps), slew, clocks, drc, IR, equivalence, the RTL comparison and
   LVS pass.
 - The project's own checks pass but for `check-sram-strip` (three
-  partition shapes inside SRAM outlines) @@OWNLATE@@.
+  partition shapes inside SRAM outlines) and flat
+  timing (`check-flat`: setup -9.1 ps at slow on `m_axi_wready` to
+  `u_dist/page_beat[5]`, where sign-off reads +5.90 ps).
 
 Every miss is in `signoff/pending` with its figure and cause. Three flow
 changes were made after run 119 for the partition's misses and have not
@@ -42,7 +44,8 @@ been run in `make signoff`: bounded port-skew moves in the tree step
 a flow-only hold margin of 20 ps on the control inputs (commit 51e9eda).
 Trial run 028 from run 027's placement, with the first two, passed the
 clocks and electrical items but read hold -14.29 ps at FF on input paths;
-@@029@@
+trial run 029, with all three, was started from the same placement and
+had not finished routing when this was written, so it gives no figure.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -73,14 +76,14 @@ with extracted parasitics at SS, TT and FF and 5% OCV.
 | slew and capacitance | Liberty limits (320 ps) | partition 1 pin at 325.5 ps; top 0 pins over | 027, 119 |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 027, 119 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; 93.3% of mutants at each level | 027, 119 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 42,724 final | 027 |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 38,264 final | 119 |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 42,724 in the final database | 027 |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 38,264 in the final database | 119 |
 | outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 027, 119 |
 | SLVT share | at most 32% of cells | partition 19.68%, top 20.79% | `make check-vt`, 119 |
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 119 |
 | power at the workload | (for IR) | partition 42.34 mW, top 348.6 mW with its partitions | 027, 119 |
 | static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.554% VDD, 0.614% VSS; top 1.195% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 027, 119 |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | @@IRSUM@@ (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 119 |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.179% VDD, 2.437% VSS, with the top figures of `make check-ir-top`; 2.186% and 2.443% with sign-off's top maps (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 119 |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 027, 119 |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes | `make check-gls`, `make check-bist`, 119 |
 
