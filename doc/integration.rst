@@ -332,19 +332,19 @@ top        in all, 165 straps and 7,581 via arrays        (run 119's ECO
 outputs and own checks that ``make signoff`` leaves in ``build/``, and
 writes them to ``build/handoff/``. It stops with a list of every missing
 input and writes nothing in that case. None of the views is kept in the
-repository. The files are listed below with their sizes from the final
-databases of runs 024 and 115 and sign-off runs 024 and 116.
+repository. The files are listed below with their sizes from the hand-off
+that ``make signoff`` run 119 wrote in a clean clone (runs 027 and 119).
 
 ====================================  ========  ===========================================
 file                                  size      contents
 ====================================  ========  ===========================================
-``gds/sce_top.gds``                   129 MB    top layout with the partition layout
+``gds/sce_top.gds``                   128 MB    top layout with the partition layout
                                                 merged, eight placements of ``sce_part``
-``gds/sce_part.gds``                  65 MB     partition layout. The SRAM cells are
+``gds/sce_part.gds``                  64 MB     partition layout. The SRAM cells are
                                                 empty in both, since the PDK has no
                                                 layout of ``fakeram_256x128``
 ``lef/sce_top.lef``                   0.2 MB    abstract of the top
-``lef/sce_part.lef``                  0.1 MB    abstract of the partition, as the top
+``lef/sce_part.lef``                  0.2 MB    abstract of the partition, as the top
                                                 was built and signed off with it
 ``lef/fakeram_256x128.lef``           0.1 MB    the SRAM abstract that the partition was
                                                 routed with (section 10)
@@ -357,14 +357,14 @@ file                                  size      contents
                                                 ``sce_part`` instances
 ``netlist/sce_part.v``                6.8 MB    final partition netlist
 ``spef/LEVEL_CORNER.spef``            75 to     sign-off's extraction of each level at
-                                      79 MB     ``SS``, ``TT`` and ``FF``
+                                      77 MB     ``SS``, ``TT`` and ``FF``
 ``sdc/LEVEL_MODE_CORNER.sdc``         0.3 to    the constraints that sign-off timed in
                                       0.6 MB    each mode and corner
-``timing/LEVEL_MODE_CORNER_setup``    19 to     sign-off's worst setup and hold paths
+``timing/LEVEL_MODE_CORNER_setup``    18 to     sign-off's worst setup and hold paths
 ``.rpt``, ``_hold.rpt``               73 kB
 ``signoff/LEVEL_report.json``         0.1 MB    sign-off's verdict and figures
 ``ir/LEVEL_RAIL.png``                 21 to     static drop of each rail at 1.25 times
-                                      33 kB     the workload, with the feed points
+                                      32 kB     the workload, with the feed points
 ``sim/gatesim/run.test=mbist*.log``,  0.4 kB    sign-off's MBIST and TAP tests on the
 ``run.test=tap*.log``                           top's final netlist around the partition
                                                 RTL, from three random starts and all
@@ -383,24 +383,25 @@ register of the port delays. The top's timing models are written from its
 final database with the flow's single extraction and no driving cells, so
 the chip applies its own.
 
-The worst slack of each mode is listed below (runs 024 and 116). Setup is
+The worst slack of each mode is listed below (runs 027 and 119). Setup is
 taken at SS and hold at the worst of SS, TT and FF.
 
 ============  ======  =============  ==============
 level         mode    setup          hold
 ============  ======  =============  ==============
-``sce_part``  func    +13.7 ps       +4.7 ps (FF)
-``sce_part``  shift   +9,076.7 ps    +4.7 ps (FF)
-``sce_part``  mbist   +13.7 ps       +4.7 ps (FF)
-``sce_top``   func    +9.2 ps        +4.1 ps (FF)
-``sce_top``   shift   +174.3 ps      +4.1 ps (FF)
-``sce_top``   mbist   +9.2 ps        +4.1 ps (FF)
+``sce_part``  func    +17.4 ps       -6.2 ps (FF)
+``sce_part``  shift   +9,080.4 ps    -6.2 ps (FF)
+``sce_part``  mbist   +17.4 ps       -6.2 ps (FF)
+``sce_top``   func    +5.9 ps        +6.2 ps (FF)
+``sce_top``   shift   +142.9 ps      +6.2 ps (FF)
+``sce_top``   mbist   +5.9 ps        +6.2 ps (FF)
 ============  ======  =============  ==============
 
 The MBIST and TAP tests pass from every start, and on the final netlists
 of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
-(``MBIST_FAIL`` 0x00008000) and passes without them. The top is not signed
-off (README), and its open items stand in ``signoff/pending``.
+(``MBIST_FAIL`` 0x00008000) and passes without them (run 119). The design
+is not signed off (README): the partition misses hold at FF on three
+control inputs, and its open items stand in ``signoff/pending``.
 
 Each input folder can be named on the command line. The variables and their
 defaults are listed below.
@@ -419,8 +420,8 @@ variable                default
 ``HANDOFF_CHECKS``      ``build/checks``
 ======================  ===================================================
 
-With ``TOP_CORES=2`` the collection took about 100 s and wrote 89 files
-and their checksums, 653 MB in all.
+In run 119, with ``TOP_CORES=8``, the collection took under a minute and
+wrote 90 files and their checksums, 643 MB in all.
 
 10 SRAM abstract and keep-out
 =============================
@@ -465,17 +466,26 @@ must be routed again with it.
 ``make check-sram-strip`` holds the routed partition to this. On the
 layers that the kit's abstract obstructs, no partition shape may lie inside
 an SRAM's outline except a landing on that SRAM's own pins. Its result on
-the final partition of run 024 is listed below, the same for each of the
-four macros.
+the final partition of run 027 is listed below.
 
 ==============================  =========================================
 item                            result
 ==============================  =========================================
-signal landings                 267 VIA45 landings, one on each pin, at
-                                most 11 nm past the pin
-supply landings                 438, within the supply bars
-other shapes on M1 to M4        none
+signal landings                 267 VIA45 landings on each SRAM, one on
+                                each pin, at most 11 nm past the pin
+supply landings                 438 on each SRAM, within the supply bars
+other shapes on M1 to M4        3, so the check fails: an M4 wire and a
+                                VIA45 of ``u_bank_b_lo/net4671`` inside
+                                ``u_bank_a_lo/u_sram`` and a VIA45 of
+                                ``u_unpack/_0059_`` inside
+                                ``u_bank_b_lo/u_sram``, each at the west
+                                end of the SRAM's pin edge, inside the
+                                96 nm strip and within 59 nm of the
+                                outline's west edge (``signoff/pending``)
 ==============================  =========================================
+
+A real memory with the kit's obstruction would conflict with these three
+shapes, so the partition must keep them out before such a memory is used.
 
 At the top, sign-off's DRC reads the empty SRAM cells inside the
 partition's GDS. The partition's grid therefore puts its own M4 enclosure
