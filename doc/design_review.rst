@@ -340,3 +340,39 @@ for any of them.
        ``store_index`` bit 9 see them, and the rest are left free by the
        specification (``tests/README.rst``, section 3).
      - ``make unit``, ``make formal``, ``make check-bist``
+   * - I14
+     - The partition's port-skew moves in the tree step judged each move
+       with the register's old wire and the new leaf's arrival alone, and
+       put 13 port registers on one leaf up to 38 um from its buffer: its
+       far clock pins read 67.7 ps of slew at TT (limit 60) in run 027.
+     - moderate
+     - The new leaf's buffer must stand within 20 um, a leaf takes at most
+       four moved registers, and a second trial route undoes every move it
+       does not confirm (commit c2d0316). Trial run 028 passed the clocks
+       item (26.3 ps).
+     - clocks item at the partition (open until make signoff)
+   * - I15
+     - Hold on the partition's control inputs into ``u_io`` met the flow's
+       12 ps repair margin at global route and missed at FF once routed,
+       by 6.23 ps in run 027 and 14.29 ps in trial run 028, since those
+       registers are clocked 20 to 35 ps after the port budget's reference.
+     - moderate
+     - The flow's SDC takes those inputs 20 ps early at hold (commit
+       51e9eda); sign-off's constraints are unchanged. Not yet shown.
+     - slack item at the partition (open)
+   * - I16
+     - A BUFx2 from placement repair drove one pin over 91 um of wire,
+       325.5 ps of slew at SS against 320 ps, after routing (run 027).
+     - minor
+     - The partition ECO gives the driver of each pin over the slew limit
+       a faster flavour on the same footprint (commit 896127a); on run
+       027's base it left no slew pin.
+     - electrical item at the partition (open until make signoff)
+   * - I17
+     - The partition's router left three M4 shapes inside SRAM outlines at
+       the west end of their pin edges, in the strip that the run-time
+       abstract frees, off every pin (run 027).
+     - moderate
+     - None yet: the flow has no blockage that keeps the strip to the pin
+       landings.
+     - ``make check-sram-strip`` (open)
