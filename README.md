@@ -160,11 +160,12 @@ changed after that commit.
 | `make handoff` | the hand-off views of `doc/integration.rst` in `build/handoff/` |
 | `make bench`, `make unit`, `make formal` | the top-level testbench, the unit benches, the RTL proofs |
 | `make model-test`, `make cases` | the reference model's tests, and `tests/cases/` regenerated from the model |
-| `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage setup ECO, which gives its final database (variant `eco`) |
+| `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage ECO for setup and slew, which gives its final database (variant `eco`) |
 | `make top-abstract`, `make top-final`, `make top-eco` | the partition's views for the top, the top to GDS, and its ECO (mesh straps, then a threshold-voltage setup ECO) |
 
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). `build/` holds every result and is not part of the
-repository.
+`SIGNOFF_PART_JOBS`). Run 119 took 4 h 12 min with 11, 8 and 6 threads on
+this machine's 15 cores. `build/` holds every result and is not part of
+the repository.
