@@ -358,7 +358,8 @@ for any of them.
        registers are clocked 20 to 35 ps after the port budget's reference.
      - moderate
      - The flow's SDC takes those inputs 20 ps early at hold (commit
-       51e9eda); sign-off's constraints are unchanged. Not yet shown.
+       51e9eda); sign-off's constraints are unchanged. Trial run 029
+       met hold at +5.15 ps in a sign-off run of the timing items alone.
      - slack item at the partition (open)
    * - I16
      - A BUFx2 from placement repair drove one pin over 91 um of wire,

@@ -235,14 +235,24 @@ the partition ECO gives the        on run 027's routed base, the BUFx2 went
 driver of each slew pin a faster   to SL and no slew pin was left, with setup
 flavour (commit 896127a)           and hold unchanged
 the flow's SDC takes the control   run 029, from run 027's placement with
-inputs 20 ps early at hold         both changes above: @@029@@
-(commit 51e9eda)
+inputs 20 ps early at hold         both changes above (6 threads): no port
+(commit 51e9eda)                   register moved, routed clean in 7 passes,
+                                   the ECO swapped nothing; sign-off
+                                   ``--only parasitics,slack,clocks,
+                                   electrical`` met every item: setup
+                                   +11.18 ps, hold +5.15 ps at FF, port
+                                   skew 25.4 ps, clock-pin slew 24.3 ps, no
+                                   slew pin (each item failed only on its
+                                   pending row of run 027, under which
+                                   nothing failed)
 =================================  ==========================================
 
-So the hold miss at the inputs is not the overloaded leaf's alone: the
+So the hold miss at the inputs was not the overloaded leaf's alone: the
 input registers in ``u_io`` are clocked 20 to 35 ps after the port budget's
 reference, and the flow's hold repair, which met those paths with its
-12 ps margin at global route, loses that margin in routing.
+12 ps margin at global route, lost that margin in routing. Run 029 is a
+trial on one placement with a partial sign-off run; the whole sign-off
+and the top on its views come with the next ``make signoff``.
 
 7 Memory BIST and the TAP on the final netlists
 ===============================================

@@ -48,3 +48,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-27,sce_part,signoff,17.41,0,-6.23,0,0,6043,"partition of make signoff run 119 (clone of 9f98dcf, 11 threads): SRAM clock taps of run 026, recoded multiplier (36,528 cells); routed clean in 5 passes (37 min); routed base setup -18.71 ps at u_bank_a_hi addr_in[1], make part-eco 3 swaps to +17.41 ps; 3,096 HB cells (run 025: 3,552); whole signoff FAIL, 25 pass: hold -6.23 ps at FF on 3 input paths, clock-pin slew 67.7 ps at TT (6 pins on one leaf that the port-skew moves loaded with 13 registers), one slew pin 325.5 ps (a BUFx2 over 91 um); IR 0.554% VDD and 0.614% VSS, port skew 24.4 ps, power 42.34 mW, record passed; 25 min on 6 threads"
 028,2026-12-27,sce_part,signoff,12.21,,-14.29,0,,,"trial from run 027's placement with the port-skew moves bounded (commit c2d0316: new leaf within 20 um, four a leaf, second trial route) and the slew ECO (896127a), 4 threads: 7 registers moved, none undone; routed clean in 7 passes; ECO 1 swap, no slew pin; signoff --only parasitics,slack,clocks,electrical: clocks PASS (clock-pin slew 26.3 ps, port skew 22.4 ps), electrical PASS, slack FAIL on hold -14.29 ps at FF (16 endpoints) and -6.95 ps at TT, all from input ports into u_io registers"
 119,2026-12-27,sce_top,signoff,5.90,0,6.18,0,0,5481,"make signoff in one piece in a clean clone of 9f98dcf, empty build/ and HOME, 4 h 12 min (11/8/6 threads); partition run 027 SIGNOFF FAIL; top: scan-enable split 299 BUFx4f, no slew violation after global route (run 118: 41), routed clean in 28 passes (71 min), ECO 165 mesh straps and no swap; SIGNOFF FAIL with 27 pass, failed only levels (partition) and record (excepted endpoints 2,064 vs 2,028, moved by design; timing figures recorded again after the run); setup +5.90 ps, hold +6.18 ps, port skew 44.0 ps, clock slew 31.4 ps, IR 1.195%/1.340%, drc pass, power 348.6 mW; own checks pass but check-sram-strip (3 shapes) and check-flat (-9.1 ps on the same AXI path); IR at 1.25x summed 2.179%/2.437%; 51 min"
+029,2026-12-27,sce_part,signoff,11.18,0,5.15,0,,,"trial from run 027's placement with the bounded port-skew moves (c2d0316), the slew ECO (896127a) and the flow's 20 ps input hold margin (51e9eda), 6 threads: no port register moved; routed clean in 7 passes; ECO no swap; signoff --only parasitics,slack,clocks,electrical: every item met (each fails only on the pending row of run 027 that nothing fails under): setup +11.18 ps, hold +5.15 ps at FF (was -6.23 ps in run 027 and -14.29 ps in run 028), port skew 25.4 ps, clock-pin slew 24.3 ps, no slew pin; 3,103 HB cells; not a whole sign-off run and not make signoff"

@@ -44,8 +44,9 @@ been run in `make signoff`: bounded port-skew moves in the tree step
 a flow-only hold margin of 20 ps on the control inputs (commit 51e9eda).
 Trial run 028 from run 027's placement, with the first two, passed the
 clocks and electrical items but read hold -14.29 ps at FF on input paths;
-trial run 029, with all three, was started from the same placement and
-had not finished routing when this was written, so it gives no figure.
+trial run 029, with all three, met setup (+11.18 ps), hold (+5.15 ps at
+FF), clocks and slew in a sign-off run of those items alone. Neither trial
+was signed whole.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -109,11 +110,15 @@ with extracted parasitics at SS, TT and FF and 5% OCV.
 
 - Partition hold at FF on the control inputs into `u_io` (run 027:
   -6.23 ps; trial run 028: -14.29 ps). The registers are clocked after the
-  port budget's reference and routing takes about 20 ps of the flow's hold
+  port budget's reference and routing took about 20 ps of the flow's hold
   margin on those short paths. Commit 51e9eda gives the flow 20 ps more on
-  those inputs; it has not been signed.
+  those inputs; trial run 029 then read +5.15 ps, but only in a partial
+  sign-off run.
 - Partition clock-pin slew and one slew pin (run 027): mended in commits
-  c2d0316 and 896127a, shown in trial run 028, not yet in `make signoff`.
+  c2d0316 and 896127a, met in trial runs 028 and 029, not yet in `make
+  signoff`.
+- `make signoff` must run again in one piece with these three changes;
+  on this machine it takes about 4 h 15 min.
 - The top's level check, until the partition passes, and its record, whose
   figures were recorded again from run 119's final top.
 - `check-sram-strip`: three partition M4 shapes inside SRAM outlines
