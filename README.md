@@ -102,7 +102,8 @@ with extracted parasitics at SS, TT and FF and 5% OCV.
   (commit cb08c72); no `tool:` row is left.
 - The partition's IR is met without slowing any clock buffer (commit
   2a60622), and the SRAM clock taps put no hold cell on an SRAM input
-  (commit 92e3b89; 3,096 HB cells in run 027 against 3,552 in run 025).
+  (commit 92e3b89, shown in run 026; 3,096 HB cells in run 027 against
+  3,552 in run 025).
 - The four-state check passes on the whole-top RTL with the recoded
   multiplier (run 119).
 
