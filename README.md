@@ -152,11 +152,10 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit f2c0f9a ran `.ci/run` with an empty
-HOME and an otherwise empty environment (`env -i` with PATH alone) and
-passed in 20 min 0 s (2026-12-27), beside a six-thread partition build;
-after that commit only documents, run records, pictures and
-`signoff/pending` rows changed.
+SLVT share. A clean clone of commit c96ccc8 ran `.ci/run` with an empty
+HOME and an otherwise empty environment (`env -i` with PATH alone) on an
+idle machine and passed in about 19 min (2026-12-27); after that commit
+only README lines changed.
 
 | command | result |
 |---|---|
