@@ -154,7 +154,7 @@ placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
 SLVT share. A clean clone of commit c96ccc8 ran `.ci/run` with an empty
 HOME and an otherwise empty environment (`env -i` with PATH alone) on an
-idle machine and passed in about 19 min (2026-12-27); after that commit
+idle machine and passed in 16 min 33 s (2026-12-27); after that commit
 only README lines changed.
 
 | command | result |
