@@ -174,7 +174,7 @@ FLAT_CORNERS   ?= slow fast
 FLAT_JOBS      ?= 2
 FLAT_SPEF      ?= 1
 FLAT_WORK       = $(CHECKS_WORK)/flat
-FLAT_OVERRIDES  = $(foreach name,FLAT_PART_NETLIST FLAT_TOP_NETLIST FLAT_PART_SPEF FLAT_TOP_SPEF, \
+FLAT_OVERRIDES  = $(foreach name,FLAT_PART_NETLIST FLAT_TOP_NETLIST FLAT_PART_SPEF FLAT_TOP_SPEF FLAT_TOP_SDC, \
                     $(if $($(name)),$(name)=$(abspath $($(name)))))
 
 check-flat:

@@ -85,7 +85,18 @@ foreach library $libraries {
 
 set part_netlist [existing [env_or FLAT_PART_NETLIST $part_out/layout/final.v]]
 set top_netlist  [existing [env_or FLAT_TOP_NETLIST $top_out/layout/final.v]]
-set sdc          [existing constraints/sce_top_$mode.sdc]
+# With parasitics the top's constraints are read as sign-off applied them
+# at this mode and corner (its effective SDC, every port budget resolved to
+# a reference pin). The project's SDC counts port budgets from the mean
+# clock arrival at the registers, and read on the flat netlist that mean
+# takes in the partitions' registers too: in run 119 it moved the AXI
+# budgets' reference from a top register at 551.7 ps to a partition
+# register at 566.7 ps, and m_axi_wready read 15 ps less than at sign-off.
+if {$use_spef} {
+    set sdc [existing [env_or FLAT_TOP_SDC $top_out/timing/$mode/$process/effective.sdc]]
+} else {
+    set sdc [existing constraints/sce_top_$mode.sdc]
+}
 
 read_verilog $part_netlist
 read_verilog $top_netlist
@@ -144,17 +155,32 @@ if {$use_spef} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# The mode's SDC brings clocks, uncertainty, port budgets and the 5%
-# derates. The at_mean_arrival helper refers port budgets to the tree
-# only once it is built, which a synthesized netlist does not have.
+# The SDC brings clocks, uncertainty, port budgets and the 5% derates.
+# Without parasitics the project's SDC is read, whose at_mean_arrival
+# helper refers port budgets to the tree only once it is built, which a
+# synthesized netlist does not have.
 set ::clock_tree_built $use_spef
-read_sdc $sdc
+if {$use_spef} {
+    # Sign-off writes its SDC in ns and fF; this session counts in ps.
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+    read_sdc $sdc
+    set_cmd_units -time ps -capacitance fF -resistance kohm
+} else {
+    read_sdc $sdc
+}
 if {$use_spef} {
     set_propagated_clock [all_clocks]
 }
 
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
+
+# The SRAMs have only a typical view, so their arcs carry twice the
+# margin, as in the partition's constraints.
+set srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $srams] == 0} { fail "no fakeram_256x128 in the libraries read" }
+set_timing_derate -cell_delay -early 0.90 $srams
+set_timing_derate -cell_delay -late  1.10 $srams
 
 # ----------------------------------------------------------------------
 # Checks
