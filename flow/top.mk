@@ -117,8 +117,12 @@ top-eco: $(TOP_PART_VIEWS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-stage TOP_VARIANT=eco \
+	  TOP_STAGE="run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/sce_top_eco_drc.tcl RUN_LOG_NAME_STEM=6_eco_drc \
+	             ECO_SOURCE=6_final.odb ECO_TARGET=6_eco_drc.odb \
+	             ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/sce_top/$(TOP_VARIANT)/5_route_drc.rpt"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-stage TOP_VARIANT=eco \
 	  TOP_STAGE="run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/sce_top_eco_mesh.tcl RUN_LOG_NAME_STEM=6_eco_mesh \
-	             ECO_SOURCE=6_final.odb ECO_TARGET=6_eco_mesh.odb"
+	             ECO_SOURCE=6_eco_drc.odb ECO_TARGET=6_eco_mesh.odb"
 	cp $(TOP_ECO_RESULTS)/6_eco_mesh.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-stage TOP_VARIANT=eco \

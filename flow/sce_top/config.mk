@@ -124,6 +124,13 @@ export SETUP_SLACK_MARGIN     = 0
 # The technology LEF has no antenna rules and the platform no diode.
 export SKIP_ANTENNA_REPAIR    = 1
 
+# Detailed routing stops after 30 passes, and what it leaves goes to the
+# DRC step of make top-eco (sce_top_eco_drc.tcl). In run 121 the router
+# kept two violations from its 12th pass to its 49th, on one boxed-in pin,
+# and that pass had run over 20 min on one region when the run was
+# stopped; run 119 reached none in 28 passes.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # ----------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------

@@ -1,0 +1,226 @@
+# ======================================================================
+# sce_top_eco_drc.tcl
+# Move the cells behind the router's last violations and route them again
+# ======================================================================
+
+# In run 121 the top's detailed route kept two M3 spacing violations from
+# its 12th pass on: the output net of the port buffer input536, placed
+# between a VSS and a VDD M5 strap at the south edge, ran 3 nm from the
+# VDD strap's M2 to M5 via stack. The router's own passes did not clear
+# them, since the pin's access is boxed in by the two stacks. So each
+# standard cell on a violating signal net within reach
+# of a marker moves sideways, to the nearest site where it overlaps no
+# supply via stack, and its nets are routed again. With no violation left
+# by the router the database is written unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE) 6_final.sdc
+source $::env(PROJECT_ROOT)/flow/scripts/eco_detailed_route.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set clear [expr {round(0.054 * $dbu)}]
+
+# ----------------------------------------------------------------------
+# The router's report
+# ----------------------------------------------------------------------
+
+# Every marker is read; a line of the report that is not understood stops
+# the stage, so that no violation goes unseen.
+proc read_markers {report} {
+  if {![file exists $report]} {
+    error "ECO DRC: no router report $report"
+  }
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set markers {}
+  set marker {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      if {[dict size $marker]} { lappend markers $marker }
+      set marker [dict create type $type sources {} box {} layer {}]
+    } elseif {[regexp {^srcs: (.*)$} $line -> sources]} {
+      dict set marker sources $sources
+    } elseif {[regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+      dict set marker box [list $x0 $y0 $x1 $y1]
+      dict set marker layer $layer
+    } else {
+      error "ECO DRC: line not understood in $report: $line"
+    }
+  }
+  if {[dict size $marker]} { lappend markers $marker }
+  return $markers
+}
+
+set markers [read_markers $::env(ECO_DRC_REPORT)]
+puts "ECO DRC: [llength $markers] violations in $::env(ECO_DRC_REPORT)"
+if {[llength $markers] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Cells to move
+# ----------------------------------------------------------------------
+
+proc box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+  set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+  return [expr {max($dx, $dy)}]
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Supply via stacks: the vias of VDD and VSS below M6, in the block's frame
+set stacks {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+      if {[[$via getTopLayer] getName] in {M6 M7 M8 M9}} {
+        continue
+      }
+      lappend stacks [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+
+set movers [dict create]
+foreach marker $markers {
+  lassign [dict get $marker box] x0 y0 x1 y1
+  set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  set found 0
+  foreach source [dict get $marker sources] {
+    if {![regexp {^net:(.+)$} $source -> net_name]} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO DRC: no net $net_name named by the router"
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      if {[box_gap [inst_box $inst] $box] <= $reach} {
+        dict set movers [$inst getName] $inst
+        incr found
+      }
+    }
+  }
+  if {$found == 0} {
+    error "ECO DRC: no movable cell within 1 um of the [dict get $marker type] marker at $x0 $y0 on [dict get $marker layer]"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Move and legalise
+# ----------------------------------------------------------------------
+
+proc clears_stacks {inst_box stacks clear} {
+  lassign $inst_box x0 y0 x1 y1
+  set grown [list [expr {$x0 - $clear}] $y0 [expr {$x1 + $clear}] $y1]
+  foreach stack $stacks {
+    lassign $stack sx0 sy0 sx1 sy1
+    if {$sx0 < [lindex $grown 2] && $sx1 > [lindex $grown 0] && $sy0 < $y1 && $sy1 > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+remove_fillers
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+foreach name [dict keys $movers] {
+  set inst [dict get $movers $name]
+  lassign [$inst getLocation] x y
+  set width [expr {[lindex [inst_box $inst] 2] - [lindex [inst_box $inst] 0]}]
+  set height [expr {[lindex [inst_box $inst] 3] - [lindex [inst_box $inst] 1]}]
+  set target ""
+  for {set step 1} {$step <= 40 && $target eq ""} {incr step} {
+    foreach sign {-1 1} {
+      set nx [expr {$x + $sign * $step * $site_width}]
+      if {[clears_stacks [list $nx $y [expr {$nx + $width}] [expr {$y + $height}]] $stacks $clear]} {
+        set target $nx
+        break
+      }
+    }
+  }
+  if {$target eq ""} {
+    error "ECO DRC: no site within 40 sites of $name clears the supply via stacks"
+  }
+  $inst setLocation $target $y
+  puts "ECO DRC: $name ([[$inst getMaster] getName]) moved from [expr {double($x) / $dbu}] to [expr {double($target) / $dbu}] um at y [expr {double($y) / $dbu}] um"
+}
+
+detailed_placement
+foreach name [dict keys $movers] {
+  set inst [dict get $movers $name]
+  if {![clears_stacks [inst_box $inst] $stacks $clear]} {
+    lassign [$inst getLocation] x y
+    error "ECO DRC: legalisation put $name back over a supply via stack, at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------
+# Route the moved cells' nets again
+# ----------------------------------------------------------------------
+
+set nets [dict create]
+foreach inst [dict values $movers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO DRC: [dict size $movers] cells moved, [dict size $nets] nets to route again: [lsort [dict keys $nets]]"
+
+global_route -congestion_iterations 30 -allow_congestion
+eco_detailed_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET)
