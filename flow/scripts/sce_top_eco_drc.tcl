@@ -82,7 +82,8 @@ proc inst_box {inst} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Supply via stacks: the vias of VDD and VSS below M6, in the block's frame
+# Supply via stacks: the vias of VDD and VSS from M2 up to M5, in the
+# block's frame (the M1 to M2 arrays along the rails run the whole row)
 set stacks {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -91,7 +92,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-      if {[[$via getTopLayer] getName] in {M6 M7 M8 M9}} {
+      if {[[$via getTopLayer] getName] ni {M3 M4 M5}} {
         continue
       }
       lappend stacks [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
@@ -154,32 +155,143 @@ proc clears_stacks {inst_box stacks clear} {
 remove_fillers
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+set start_places [dict create]
+foreach inst $locked {
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
 
+# Placed cells near a mover, which a new site must not overlap
+proc neighbours {block inst span} {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  set found {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [inst_box $other]
+    if {[box_gap $box [list $x0 $y0 $x1 $y1]] <= $span} {
+      lappend found $box
+    }
+  }
+  return $found
+}
+
+# An overlap, or a gap of one site in the row, which the legaliser does not
+# allow and would undo
+proc overlaps_any {box boxes site_width} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$oy0 >= $y1 || $oy1 <= $y0} {
+      continue
+    }
+    if {$ox0 < $x1 && $ox1 > $x0} {
+      return 1
+    }
+    if {$ox0 - $x1 == $site_width || $x0 - $ox1 == $site_width} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest free site that clears every stack, in the cell's row or up
+# to two rows above or below, within 100 sites
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 foreach name [dict keys $movers] {
   set inst [dict get $movers $name]
   lassign [$inst getLocation] x y
-  set width [expr {[lindex [inst_box $inst] 2] - [lindex [inst_box $inst] 0]}]
-  set height [expr {[lindex [inst_box $inst] 3] - [lindex [inst_box $inst] 1]}]
-  set target ""
-  for {set step 1} {$step <= 40 && $target eq ""} {incr step} {
-    foreach sign {-1 1} {
-      set nx [expr {$x + $sign * $step * $site_width}]
-      if {[clears_stacks [list $nx $y [expr {$nx + $width}] [expr {$y + $height}]] $stacks $clear]} {
-        set target $nx
-        break
+  lassign [inst_box $inst] bx0 by0 bx1 by1
+  set width [expr {$bx1 - $bx0}]
+  set height [expr {$by1 - $by0}]
+  set others [neighbours $block $inst [expr {round(8.0 * $dbu)}]]
+  set near_stacks {}
+  foreach stack $stacks {
+    if {[box_gap $stack [list $bx0 $by0 $bx1 $by1]] <= round(8.0 * $dbu)} {
+      lappend near_stacks $stack
+    }
+  }
+  set candidates {}
+  foreach rows {0 -1 1 -2 2} {
+    set ny [expr {$y + $rows * $row_height}]
+    # The rows at this height, as spans; the spine's rows stop at the
+    # partitions' columns
+    set spans {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $ny} {
+        lappend spans [list [$row_box xMin] [$row_box xMax]]
+      }
+    }
+    for {set step 1} {$step <= 100} {incr step} {
+      foreach sign {-1 1} {
+        set nx [expr {$x + $sign * $step * $site_width}]
+        set in_row 0
+        foreach span $spans {
+          if {$nx >= [lindex $span 0] && $nx + $width <= [lindex $span 1]} {
+            set in_row 1
+          }
+        }
+        if {!$in_row} {
+          continue
+        }
+        set box [list $nx $ny [expr {$nx + $width}] [expr {$ny + $height}]]
+        if {[clears_stacks $box $near_stacks $clear] && ![overlaps_any $box $others $site_width]} {
+          lappend candidates [list [expr {abs($nx - $x) + abs($ny - $y)}] $nx $ny]
+        }
       }
     }
   }
-  if {$target eq ""} {
-    error "ECO DRC: no site within 40 sites of $name clears the supply via stacks"
+  # With no free site, the nearest site in the cell's own row that clears
+  # the stacks, and the cells of that row within 3 um of it are freed for
+  # the legaliser to make room
+  set freed 0
+  if {[llength $candidates] == 0} {
+    for {set step 1} {$step <= 100 && [llength $candidates] == 0} {incr step} {
+      foreach sign {-1 1} {
+        set nx [expr {$x + $sign * $step * $site_width}]
+        set box [list $nx $y [expr {$nx + $width}] [expr {$y + $height}]]
+        if {[clears_stacks $box $near_stacks $clear]} {
+          lappend candidates [list 0 $nx $y]
+          break
+        }
+      }
+    }
+    if {[llength $candidates] == 0} {
+      error "ECO DRC: no site within 100 sites of $name clears the supply via stacks"
+    }
+    lassign [lindex $candidates 0] -> nx ny
+    set room [list [expr {$nx - round(3.0 * $dbu)}] $y [expr {$nx + $width + round(3.0 * $dbu)}] [expr {$y + $height}]]
+    foreach other $locked {
+      lassign [inst_box $other] ox0 oy0 ox1 oy1
+      if {$oy0 == $y && $ox1 > [lindex $room 0] && $ox0 < [lindex $room 2]} {
+        $other setPlacementStatus PLACED
+        incr freed
+      }
+    }
   }
-  $inst setLocation $target $y
-  puts "ECO DRC: $name ([[$inst getMaster] getName]) moved from [expr {double($x) / $dbu}] to [expr {double($target) / $dbu}] um at y [expr {double($y) / $dbu}] um"
+  lassign [lindex [lsort -integer -index 0 $candidates] 0] -> nx ny
+  # A row above or below the cell's own is flipped to match its rails
+  if {$ny != $y} {
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $ny} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+  }
+  $inst setLocation $nx $ny
+  # The mover holds its new site, and the legaliser moves the freed cells
+  # around it
+  $inst setPlacementStatus LOCKED
+  puts "ECO DRC: $name ([[$inst getMaster] getName]) moved from [expr {double($x) / $dbu}], [expr {double($y) / $dbu}] to [expr {double($nx) / $dbu}], [expr {double($ny) / $dbu}] um, $freed cells of its row freed to make room"
 }
 
 detailed_placement
@@ -190,10 +302,16 @@ foreach name [dict keys $movers] {
     error "ECO DRC: legalisation put $name back over a supply via stack, at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
   }
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+set moved [dict values $movers]
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $locked {
+  if {[list [$inst getLocation] [$inst getOrient]] ne [dict get $start_places [$inst getName]]} {
+    lappend moved $inst
+    puts "ECO DRC: [$inst getName] moved by the legaliser to make room"
   }
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------
@@ -201,7 +319,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 set nets [dict create]
-foreach inst [dict values $movers] {
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -215,7 +333,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO DRC: [dict size $movers] cells moved, [dict size $nets] nets to route again: [lsort [dict keys $nets]]"
+puts "ECO DRC: [llength $moved] cells moved, [dict size $nets] nets to route again: [lsort [dict keys $nets]]"
 
 global_route -congestion_iterations 30 -allow_congestion
 eco_detailed_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
