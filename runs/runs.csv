@@ -49,3 +49,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,2026-12-27,sce_part,signoff,12.21,,-14.29,0,,,"trial from run 027's placement with the port-skew moves bounded (commit c2d0316: new leaf within 20 um, four a leaf, second trial route) and the slew ECO (896127a), 4 threads: 7 registers moved, none undone; routed clean in 7 passes; ECO 1 swap, no slew pin; signoff --only parasitics,slack,clocks,electrical: clocks PASS (clock-pin slew 26.3 ps, port skew 22.4 ps), electrical PASS, slack FAIL on hold -14.29 ps at FF (16 endpoints) and -6.95 ps at TT, all from input ports into u_io registers"
 119,2026-12-27,sce_top,signoff,5.90,0,6.18,0,0,5481,"make signoff in one piece in a clean clone of 9f98dcf, empty build/ and HOME, 4 h 12 min (11/8/6 threads); partition run 027 SIGNOFF FAIL; top: scan-enable split 299 BUFx4f, no slew violation after global route (run 118: 41), routed clean in 28 passes (71 min), ECO 165 mesh straps and no swap; SIGNOFF FAIL with 27 pass, failed only levels (partition) and record (excepted endpoints 2,064 vs 2,028, moved by design; timing figures recorded again after the run); setup +5.90 ps, hold +6.18 ps, port skew 44.0 ps, clock slew 31.4 ps, IR 1.195%/1.340%, drc pass, power 348.6 mW; own checks pass but check-sram-strip (3 shapes) and check-flat (-9.1 ps on the same AXI path); IR at 1.25x summed 2.179%/2.437%; 51 min"
 029,2026-12-27,sce_part,signoff,11.18,0,5.15,0,,,"trial from run 027's placement with the bounded port-skew moves (c2d0316), the slew ECO (896127a) and the flow's 20 ps input hold margin (51e9eda), 6 threads: no port register moved; routed clean in 7 passes; ECO no swap; signoff --only parasitics,slack,clocks,electrical: every item met (each fails only on the pending row of run 027 that nothing fails under): setup +11.18 ps, hold +5.15 ps at FF (was -6.23 ps in run 027 and -14.29 ps in run 028), port skew 25.4 ps, clock-pin slew 24.3 ps, no slew pin; 3,103 HB cells; not a whole sign-off run and not make signoff"
+030,2026-12-27,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 121 (clean clone of 2ea8d9e, 11 threads), with the bounded port-skew moves, the slew ECO and the flow's 20 ps input hold margin: no port register moved; 3,103 HB cells; routed clean in 7 passes (26 min, 19.8 GB); ECO no swap; whole sign-off SIGNOFF PASS, 28 checks passed, 16 min on 6 threads: setup +11.18 ps, hold +5.15 ps at FF, port skew 25.4 ps, clock-pin slew 24.3 ps, no slew pin, IR 0.547% VDD and 0.608% VSS, power 42.30 mW; check-sram-strip FAIL afterwards, 2 M4 shapes of u_bank_a_hi/sram_address[5] at the pinless west end of u_bank_a_lo/u_sram's pin edge"
+031,2026-12-27,sce_part,droute,,,,,2094,,"trial of an SRAM abstract whose freed M4 strip is obstructed again in every gap between pins up to 72 nm of the landings' enclosures (267 pieces a macro), from run 029's tree, 4 threads: detailed routing held about 2,100 violations from its 5th pass (1,029 M4 spacing and 1,029 end-of-line keep-out at pin landings against the new pieces, 36 minimum area), since a landing's M4 needs 84 nm for its minimum area; stopped"
+121,2026-12-27,sce_top,droute,,,,0,2,,"make signoff in a clean clone of 2ea8d9e, empty build/ and HOME (11/8/6 threads): partition run 030 SIGNOFF PASS; top: scan-enable split 311 BUFx4f, 4,750 hold buffers in the tree step (run 119: 3,016), setup +0.21 ps after global route with no overflow; detailed routing 15,157 ... 47, 3, then 2 M3 spacing violations (net535 of the port buffer input536 against the VDD M2-M5 stack at 348.3, 1.6 um) from pass 12 to pass 48; pass 49 ran over 20 min on one region and the run was stopped at 20:21 after 2 h 35 min; no top sign-off, own checks or hand-off"
+122,2026-12-27,sce_top,eco,,,,,436,,"the top's steps of make signoff again from run 121's global route, at commits a76b704 and 8c21265 (8 threads), not a make signoff in one piece: routing stopped after 30 passes with the same 2 violations (56 min); top-eco's DRC step moved input536 7 sites west clear of both stacks and 8 neighbours to make room (18 nets rerouted); the router on the routed database read 436 violations after its first pass and 351 after its second, stopped on DRT-1231 (g_row[1].u_row_station/chal[126]/D), and its fallback full route was stopped at 21:43 for time; no sign-off"

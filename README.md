@@ -18,35 +18,39 @@ register and port interface `doc/interface.rst`, and the hand-off notes
 
 ## Status
 
-The design is **not signed off**. Its last `make signoff`, run 119, ran in
-one piece in a clean clone of commit 9f98dcf with an empty `build/` and an
-empty HOME (`runs/119-make-signoff.rst`):
+The design is **not signed off**. Its last `make signoff`, run 121, ran in
+a clean clone of commit 2ea8d9e with an empty `build/` and an empty HOME
+(`runs/121-make-signoff.rst`):
 
-- The partition `sce_part` (run 027) ends SIGNOFF FAIL with 25 checks
-  passed. It misses hold at FF by 6.23 ps on three input paths into
-  `u_io`, clock-pin slew at TT on six pins of one leaf (67.7 ps against
-  60 ps), and the slew limit on one pin (325.5 ps against 320 ps).
-- The top `sce_top` (run 119) ends SIGNOFF FAIL with 27 checks passed. It
-  fails only on levels, since the partition fails, and on its record,
-  where the count of excepted endpoints moved with the changes that keep
-  every register and add the chain-9 lockup latch. Setup (+5.90 ps), hold
-  (+6.18 ps), slew, clocks, drc, IR, equivalence, the RTL comparison and
-  LVS pass.
-- The project's own checks pass but for `check-sram-strip` (three
-  partition shapes inside SRAM outlines) and flat
-  timing (`check-flat`: setup -9.1 ps at slow on `m_axi_wready` to
-  `u_dist/page_beat[5]`, where sign-off reads +5.90 ps).
+- The partition `sce_part` (run 030) ends **SIGNOFF PASS**, all 28 checks
+  passed: setup +11.18 ps, hold +5.15 ps at FF, clock-pin slew 24.3 ps,
+  port-register skew 25.4 ps, IR 0.547% VDD and 0.608% VSS, drc and lvs
+  clean.
+- The top `sce_top` was not signed off. Its detailed routing kept two M3
+  spacing violations from pass 12 to pass 49, at the port buffer
+  `input536`, whose output pin stands between a VSS and a VDD M5 via
+  stack, and the run was stopped there. The top's last complete sign-off
+  is run 119's, on run 027's partition: SIGNOFF FAIL on its level check
+  only (the partition then failed) and on its record, since recorded
+  again.
+- After the run the top's detailed routing stops after 30 passes (commit
+  a76b704), and `make top-eco` begins with a DRC step that moves each cell
+  behind a violation left by the router and routes its nets again
+  (commits a76b704, 8c21265). On run 121's routed top the step moved the
+  buffer clear of both stacks, but the router, called again on the routed
+  database, found 436 violations in its first pass and stopped on a pin
+  without access point in its third (DRT-1231); its fallback, a full
+  route, was stopped for time. This step has not yet ended on a real
+  database.
+- Own checks: `check-sram-strip` fails on run 030's partition (two M4
+  shapes of another bank's address net at the pinless west end of an
+  SRAM's pin edge). Flat timing (`check-flat`) now reads the top's
+  constraints as sign-off applied them (commit 2fc9d7f) and passes on
+  run 119's outputs; its earlier -9.1 ps came from the flat netlist
+  moving the port budgets' reference onto a partition register.
 
-Every miss is in `signoff/pending` with its figure and cause. Three flow
-changes were made after run 119 for the partition's misses and have not
-been run in `make signoff`: bounded port-skew moves in the tree step
-(commit c2d0316), a slew repair in the partition ECO (commit 896127a) and
-a flow-only hold margin of 20 ps on the control inputs (commit 51e9eda).
-Trial run 028 from run 027's placement, with the first two, passed the
-clocks and electrical items but read hold -14.29 ps at FF on input paths;
-trial run 029, with all three, met setup (+11.18 ps), hold (+5.15 ps at
-FF), clocks and slew in a sign-off run of those items alone. Neither trial
-was signed whole.
+Every open item is in `signoff/pending` or below with its figure and
+cause.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -56,40 +60,51 @@ setup at the top in run 113, proved by `make formal`), and the
 multiplier written without self-instantiating modules (commit 6b82a2d,
 the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). Run 119 includes all three.
+1.9). Runs 119 and 121 include all three.
 
 Release 1.0 is not marked, since no `make signoff` has signed both levels.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`, table in `runs/runs.csv`).
-The partition's figures are those of run 027 and the top's those of run
-119, both from the `make signoff` of commit 9f98dcf; the own checks'
-figures come from the same run. Sign-off figures come from `signoff run`
-with extracted parasitics at SS, TT and FF and 5% OCV.
+The partition's figures are those of run 030, from the `make signoff` of
+commit 2ea8d9e (run 121). The top's figures are those of run 119, from the
+`make signoff` of commit 9f98dcf, on run 027's partition, since no later
+top was signed off; the own checks' figures come from run 119 as well.
+Sign-off figures come from `signoff run` with extracted parasitics at SS,
+TT and FF and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +17.4 ps; top +5.9 ps in func and mbist, +142.9 ps in shift | 027, 119 |
-| hold at FF, TT and SS | slack >= 0 | partition -6.23 ps at FF (3 input paths), met at TT and SS; top +6.2 ps (FF), +18.2 ps (TT), +33.9 ps (SS) | 027, 119 |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 24.4 ps; top 44.0 ps | 027, 119 |
-| clock-pin slew at TT | at most 60 ps | partition 67.7 ps at 6 pins of one leaf; top 31.4 ps | 027, 119 |
-| slew and capacitance | Liberty limits (320 ps) | partition 1 pin at 325.5 ps; top 0 pins over | 027, 119 |
-| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 027, 119 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; 93.3% of mutants at each level | 027, 119 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 42,724 in the final database | 027 |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +11.18 ps; top +5.9 ps in func and mbist, +142.9 ps in shift | 030, 119 |
+| hold at FF, TT and SS | slack >= 0 | partition +5.15 ps (FF), +15.30 ps (TT), +21.81 ps (SS); top +6.2 ps (FF), +18.2 ps (TT), +33.9 ps (SS) | 030, 119 |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 25.4 ps; top 44.0 ps | 030, 119 |
+| clock-pin slew at TT | at most 60 ps | partition 24.3 ps; top 31.4 ps | 030, 119 |
+| slew and capacitance | Liberty limits (320 ps) | partition 0 pins over (worst 292 ps); top 0 pins over | 030, 119 |
+| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 030, 119 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; partition 29 of 30 and 16 of 20 mutants caught, top 93.3% | 030, 119 |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) | 030 |
 | top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 38,264 in the final database | 119 |
-| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 027, 119 |
+| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 030, 119 |
 | SLVT share | at most 32% of cells | partition 19.68%, top 20.79% | `make check-vt`, 119 |
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 119 |
-| power at the workload | (for IR) | partition 42.34 mW, top 348.6 mW with its partitions | 027, 119 |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.554% VDD, 0.614% VSS; top 1.195% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 027, 119 |
+| power at the workload | (for IR) | partition 42.30 mW, top 348.6 mW with its partitions | 030, 119 |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.547% VDD, 0.608% VSS; top 1.195% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 030, 119 |
 | static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.179% VDD, 2.437% VSS, with the top figures of `make check-ir-top`; 2.186% and 2.443% with sign-off's top maps (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 119 |
-| LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 027, 119 |
+| LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 030, 119 |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes | `make check-gls`, `make check-bist`, 119 |
+| flat timing across both levels | slack >= 0 | setup +6 ps (slow), hold +1 ps (fast), all six modes and corners pass with commit 2fc9d7f | `make check-flat` on run 119's outputs |
 
 ## Closed
 
+- The partition signs off in `make signoff` (run 121, partition run 030):
+  bounded port-skew moves in the tree step (commit c2d0316), a slew repair
+  in the partition ECO (commit 896127a) and a flow-only hold margin of
+  20 ps on the control inputs (commit 51e9eda) met run 027's input hold,
+  clock-pin slew and slew misses.
+- Flat timing reads the top's port budgets as sign-off does (commit
+  2fc9d7f); run 119's -9.1 ps on `m_axi_wready` was the flat netlist's
+  reference register, not the path, and the corrected check passes.
 - The top's setup and slew misses of run 118: its ECO judges port paths
   from the project's SDC on routed parasitics (commit 80a9c57), and each
   crowded `scan_en` net gets local drivers in the tree step (commit
@@ -102,30 +117,30 @@ with extracted parasitics at SS, TT and FF and 5% OCV.
   (commit cb08c72); no `tool:` row is left.
 - The partition's IR is met without slowing any clock buffer (commit
   2a60622), and the SRAM clock taps put no hold cell on an SRAM input
-  (commit 92e3b89, shown in run 026; 3,096 HB cells in run 027 against
+  (commit 92e3b89, shown in run 026; 3,103 HB cells in run 030 against
   3,552 in run 025).
 - The four-state check passes on the whole-top RTL with the recoded
   multiplier (run 119).
 
 ## Open
 
-- Partition hold at FF on the control inputs into `u_io` (run 027:
-  -6.23 ps; trial run 028: -14.29 ps). The registers are clocked after the
-  port budget's reference and routing took about 20 ps of the flow's hold
-  margin on those short paths. Commit 51e9eda gives the flow 20 ps more on
-  those inputs; trial run 029 then read +5.15 ps, but only in a partial
-  sign-off run.
-- Partition clock-pin slew and one slew pin (run 027): mended in commits
-  c2d0316 and 896127a, met in trial runs 028 and 029, not yet in `make
-  signoff`.
-- `make signoff` must run again in one piece with these three changes;
+- The top's detailed routing on run 030's views (run 121) kept two M3
+  spacing violations at the port buffer `input536`. The DRC step of `make
+  top-eco` (commits a76b704, 8c21265) moved the buffer clear of the via
+  stacks, but the router, called again on the routed database, read 436
+  violations after its first pass and stopped on DRT-1231 in its third.
+  With no cell moved, the same routing read 270, 268 of them clock-tree
+  nets against the rails, which the first route had not flagged; the
+  cause is not known yet.
+- `make signoff` must run again in one piece with a top that routes clean;
   on this machine it takes about 4 h 15 min.
-- The top's level check, until the partition passes, and its record, whose
-  figures were recorded again from run 119's final top.
-- `check-sram-strip`: three partition M4 shapes inside SRAM outlines
-  (run 027); nothing in the flow keeps the freed strip to pin landings.
+- `check-sram-strip`: two partition M4 shapes at the pinless west end of
+  an SRAM's pin edge (run 030); nothing in the flow keeps the freed strip
+  to pin landings yet.
 - The top's port-register skew is 44.0 ps against 46.85 ps (94% of the
-  limit).
+  limit, run 119).
+- The top's tree step put in 4,750 hold buffers on run 030's views (run
+  121), against 3,016 in run 119; why was not read.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
@@ -173,5 +188,6 @@ only README lines changed.
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
 `SIGNOFF_PART_JOBS`). Run 119 took 4 h 12 min with 11, 8 and 6 threads on
-this machine's 15 cores. `build/` holds every result and is not part of
+this machine's 15 cores; in run 121 the partition's build and ECO took
+47 min and its sign-off 16 min. `build/` holds every result and is not part of
 the repository.
