@@ -466,7 +466,7 @@ must be routed again with it.
 ``make check-sram-strip`` holds the routed partition to this. On the
 layers that the kit's abstract obstructs, no partition shape may lie inside
 an SRAM's outline except a landing on that SRAM's own pins. Its result on
-the final partition of run 027 is listed below.
+the final partition of run 030 (``make signoff`` run 121) is listed below.
 
 ==============================  =========================================
 item                            result
@@ -474,17 +474,17 @@ item                            result
 signal landings                 267 VIA45 landings on each SRAM, one on
                                 each pin, at most 11 nm past the pin
 supply landings                 438 on each SRAM, within the supply bars
-other shapes on M1 to M4        3, so the check fails: an M4 wire and a
-                                VIA45 of ``u_bank_b_lo/net4671`` inside
-                                ``u_bank_a_lo/u_sram`` and a VIA45 of
-                                ``u_unpack/_0059_`` inside
-                                ``u_bank_b_lo/u_sram``, each at the west
-                                end of the SRAM's pin edge, inside the
-                                96 nm strip and within 59 nm of the
-                                outline's west edge (``signoff/pending``)
+other shapes on M1 to M4        2, so the check fails: an M4 wire and a
+                                VIA45 of ``u_bank_a_hi/sram_address[5]``
+                                inside ``u_bank_a_lo/u_sram``, at x
+                                40.008 to 40.115 um, y 51.32 um, at the
+                                west end of the SRAM's pin edge beyond its
+                                last pin, inside the 96 nm strip
+                                (``signoff/pending``); run 027 had three
+                                such shapes at the same ends
 ==============================  =========================================
 
-A real memory with the kit's obstruction would conflict with these three
+A real memory with the kit's obstruction would conflict with these two
 shapes, so the partition must keep them out before such a memory is used.
 
 At the top, sign-off's DRC reads the empty SRAM cells inside the
