@@ -25,6 +25,10 @@ PART_RESULTS = $(PART_WORK)/results/asap7/sce_part/$(PART_VARIANT)
 PART_LOGS    = $(PART_WORK)/logs/asap7/sce_part/$(PART_VARIANT)
 PART_CONFIG  = $(PROJECT_ROOT)/flow/sce_part/config.mk
 PART_SRAM_LEF = $(PROJECT_ROOT)/build/flow/sce_part/macros/fakeram_256x128.lef
+# 1 obstructs the SRAM strip's pinless ends in the run-time abstract
+# (sce_part_sram_lef.py); off until its hold miss of run 032 is mended.
+# It takes effect when the abstract is written, in a fresh build.
+PART_SRAM_STRIP_ENDS ?= 0
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             FLOW_HOME=$(FLOW_HOME) \
@@ -43,7 +47,8 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(PART_SRAM_LEF): $(PROJECT_ROOT)/flow/scripts/sce_part_sram_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 	mkdir -p $(dir $@)
-	python3 $< --kit $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out $@
+	python3 $< --kit $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out $@ \
+	  $(if $(filter 1,$(PART_SRAM_STRIP_ENDS)),--obstruct-strip-ends)
 
 part-synth: $(PART_SRAM_LEF)
 	$(PART_ORFS) synth

@@ -220,6 +220,8 @@ No own check ran in ``make signoff``. Two were run on their own:
   both at y 51.320 um, on no pin; every SRAM's 267 signal and 438 supply
   landings lie on its pins, at most 11 nm past a pin. As in run 027, the
   shapes lie at the pinless west end of the pin edge.
+- ``make check-sram-strip`` on trial run 032 (below): SRAM STRIP PASS,
+  no shape off the pins in any of the four SRAMs.
 - ``make check-flat`` of commit 2fc9d7f on run 119's sign-off outputs
   (``FLAT_JOBS=1``, 1,597 s): FLAT TIMING PASS in all six sessions.
 
@@ -235,6 +237,25 @@ No own check ran in ``make signoff``. Two were run on their own:
 Hold across the partitions' boundary is +1 ps at fast, on
 ``g_row[2].u_row_station/cmd_op[2]`` to ``u_part_2/u_io/cmd_op_q[2]``,
 with run 027's partition inside.
+
+The SRAM strip was worked on beside the run, from trial 029's tree (run
+027's placement), with the SRAM master's obstructions edited in the
+database to those of the new abstract:
+
+- Trial 031 obstructed the strip again in every gap between pins, up to
+  72 nm from the landings' enclosures. Detailed routing held about 2,100
+  violations from its 5th pass (1,029 M4 spacing and 1,029 end-of-line
+  keep-out at pin landings against the new pieces, 36 minimum area): a
+  landing's M4 needs 84 nm for its 0.002 um2 minimum area. It was stopped.
+- Trial 032 obstructs it only beyond 132 nm of every pin: the pinless end
+  of each pin edge, where runs 027 and 030 had their foreign shapes, and
+  the three wide gaps between pin groups. It routed clean in 7 passes, and
+  ``check-sram-strip`` passed. ``signoff run --only
+  parasitics,slack,routing,clocks,electrical`` on its base variant passed
+  routing, electrical and parasitics, but slack failed on hold -0.65 ps at
+  FF, ``bist_pattern[1]`` to ``u_io/bist_pattern_q[1]``, one endpoint. The
+  change is in ``sce_part_sram_lef.py`` as ``--obstruct-strip-ends``,
+  which the flow passes only with ``PART_SRAM_STRIP_ENDS=1``; it is off.
 
 8 Not done
 ==========

@@ -135,8 +135,10 @@ TT and FF and 5% OCV.
 - `make signoff` must run again in one piece with a top that routes clean;
   on this machine it takes about 4 h 15 min.
 - `check-sram-strip`: two partition M4 shapes at the pinless west end of
-  an SRAM's pin edge (run 030); nothing in the flow keeps the freed strip
-  to pin landings yet.
+  an SRAM's pin edge (run 030). Obstructing the strip's pinless ends in
+  the run-time abstract (`PART_SRAM_STRIP_ENDS=1`) routed clean and passed
+  the check in trial run 032, but missed hold at FF by 0.65 ps on
+  `bist_pattern[1]`, so the flow leaves it off.
 - The top's port-register skew is 44.0 ps against 46.85 ps (94% of the
   limit, run 119).
 - The top's tree step put in 4,750 hold buffers on run 030's views (run
