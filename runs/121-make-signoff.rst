@@ -252,8 +252,10 @@ database to those of the new abstract:
   the three wide gaps between pin groups. It routed clean in 7 passes, and
   ``check-sram-strip`` passed. ``signoff run --only
   parasitics,slack,routing,clocks,electrical`` on its base variant passed
-  routing, electrical and parasitics, but slack failed on hold -0.65 ps at
-  FF, ``bist_pattern[1]`` to ``u_io/bist_pattern_q[1]``, one endpoint. The
+  routing, electrical, parasitics and clocks, and read setup +2.31 ps at
+  SS before any ECO (run 030: +11.18 ps), but slack failed on hold
+  -0.65 ps at FF, ``bist_pattern[1]`` to ``u_io/bist_pattern_q[1]``, one
+  endpoint. The
   change is in ``sce_part_sram_lef.py`` as ``--obstruct-strip-ends``,
   which the flow passes only with ``PART_SRAM_STRIP_ENDS=1``; it is off.
 

@@ -53,4 +53,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,2026-12-27,sce_part,droute,,,,,2094,,"trial of an SRAM abstract whose freed M4 strip is obstructed again in every gap between pins up to 72 nm of the landings' enclosures (267 pieces a macro), from run 029's tree, 4 threads: detailed routing held about 2,100 violations from its 5th pass (1,029 M4 spacing and 1,029 end-of-line keep-out at pin landings against the new pieces, 36 minimum area), since a landing's M4 needs 84 nm for its minimum area; stopped"
 121,2026-12-27,sce_top,droute,,,,0,2,,"make signoff in a clean clone of 2ea8d9e, empty build/ and HOME (11/8/6 threads): partition run 030 SIGNOFF PASS; top: scan-enable split 311 BUFx4f, 4,750 hold buffers in the tree step (run 119: 3,016), setup +0.21 ps after global route with no overflow; detailed routing 15,157 ... 47, 3, then 2 M3 spacing violations (net535 of the port buffer input536 against the VDD M2-M5 stack at 348.3, 1.6 um) from pass 12 to pass 48; pass 49 ran over 20 min on one region and the run was stopped at 20:21 after 2 h 35 min; no top sign-off, own checks or hand-off"
 122,2026-12-27,sce_top,eco,,,,,436,,"the top's steps of make signoff again from run 121's global route, at commits a76b704 and 8c21265 (8 threads), not a make signoff in one piece: routing stopped after 30 passes with the same 2 violations (56 min); top-eco's DRC step moved input536 7 sites west clear of both stacks and 8 neighbours to make room (18 nets rerouted); the router on the routed database read 436 violations after its first pass and 351 after its second, stopped on DRT-1231 (g_row[1].u_row_station/chal[126]/D), and its fallback full route was stopped at 21:43 for time; no sign-off"
-032,2026-12-27,sce_part,signoff,,,-0.65,0,0,,"trial of the SRAM abstract with the freed strip obstructed again only beyond 132 nm of every pin (4 pieces a macro: the pinless end of the pin edge and the three wide gaps; sce_part_sram_lef.py --obstruct-strip-ends), from run 029's tree with the master's obstructions edited in the database, 4 threads: global route and detailed routing again, clean in 7 passes (12,955, 1,825, 945, 61, 2, 2, 0); make check-sram-strip PASS on all four SRAMs (run 030: 2 shapes); signoff --only parasitics,slack,routing,clocks,electrical on the base variant: routing, electrical and parasitics pass, slack fails on hold -0.65 ps at FF on bist_pattern[1] to u_io/bist_pattern_q[1] (1 endpoint); so the option stays off in the flow"
+032,2026-12-27,sce_part,signoff,2.31,0,-0.65,0,0,,"trial of the SRAM abstract with the freed strip obstructed again only beyond 132 nm of every pin (4 pieces a macro: the pinless end of the pin edge and the three wide gaps; sce_part_sram_lef.py --obstruct-strip-ends), from run 029's tree with the master's obstructions edited in the database, 4 threads: global route and detailed routing again, clean in 7 passes (12,955, 1,825, 945, 61, 2, 2, 0); make check-sram-strip PASS on all four SRAMs (run 030: 2 shapes); signoff --only parasitics,slack,routing,clocks,electrical on the base variant: routing, electrical, parasitics and clocks pass, setup +2.31 ps at SS before any ECO (run 030: +11.18 ps), slack fails on hold -0.65 ps at FF on bist_pattern[1] to u_io/bist_pattern_q[1] (1 endpoint); so the option stays off in the flow"

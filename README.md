@@ -27,9 +27,9 @@ a clean clone of commit 2ea8d9e with an empty `build/` and an empty HOME
   port-register skew 25.4 ps, IR 0.547% VDD and 0.608% VSS, drc and lvs
   clean.
 - The top `sce_top` was not signed off. Its detailed routing kept two M3
-  spacing violations from pass 12 to pass 49, at the port buffer
-  `input536`, whose output pin stands between a VSS and a VDD M5 via
-  stack, and the run was stopped there. The top's last complete sign-off
+  spacing violations from its 12th pass on, at the port buffer
+  `input536`, which stands between a VSS and a VDD M5 via stack, and the
+  run was stopped in the 49th pass, which had run over 20 minutes. The top's last complete sign-off
   is run 119's, on run 027's partition: SIGNOFF FAIL on its level check
   only (the partition then failed) and on its record, since recorded
   again.
@@ -169,10 +169,12 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit c96ccc8 ran `.ci/run` with an empty
-HOME and an otherwise empty environment (`env -i` with PATH alone) on an
-idle machine and passed in 16 min 33 s (2026-12-27); after that commit
-only README lines changed.
+SLVT share. A clean clone of commit 967a240 ran `.ci/run` with an empty
+HOME and an otherwise empty environment (`env -i` with PATH alone, pyenv's
+Python 3.11 first on it) and passed in 18 min 10 s (2026-12-27), part of it
+beside a partition sign-off run; after that commit only records and the
+README changed. With a PATH that leads to the system's Python 3.13 instead,
+`.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
 |---|---|
