@@ -108,6 +108,11 @@ SIGNOFF_SUMMARY  = build/signoff_summary.txt
 SIGNOFF_PART_JOBS ?= 6
 FLOW_CORES_SIGNOFF ?= 14
 TOP_CORES_SIGNOFF  ?= 8
+# A level whose design changed since its figures were recorded in
+# runs/signoff.csv is run with SIGNOFF_PART_FLAGS or SIGNOFF_TOP_FLAGS set
+# to --record, and the file it writes is committed.
+SIGNOFF_PART_FLAGS ?=
+SIGNOFF_TOP_FLAGS  ?=
 OWN_CHECKS_EARLY = check-xprop check-scan check-vt check-bist check-gls check-floorplan check-sram-strip
 OWN_CHECKS_LATE  = check-flat check-ir-top check-ir check-drc-top
 
@@ -118,17 +123,17 @@ signoff:
 	  echo "$$name: $$verdict in $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_SUMMARY); \
 	  test $$verdict = done; }; \
 	level() { start=$$(date +%s); \
-	  $(SIGNOFF) run signoff/$$1.toml -j $$2 > build/signoff_$$1.log 2>&1; result=$$?; \
+	  $(SIGNOFF) run signoff/$$1.toml -j $$2 $$3 > build/signoff_$$1.log 2>&1; result=$$?; \
 	  echo "signoff $$1: $$(tail -1 build/signoff_$$1.log) in $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_SUMMARY); \
 	  return $$result; }; \
 	step part-build $(MAKE) part-final FLOW_CORES=$(FLOW_CORES_SIGNOFF) || status=1; \
 	step part-eco   $(MAKE) part-eco FLOW_CORES=$(FLOW_CORES_SIGNOFF) || status=1; \
 	step top-views  $(MAKE) top-abstract TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
-	level sce_part $(SIGNOFF_PART_JOBS) & part_signoff=$$!; \
+	level sce_part $(SIGNOFF_PART_JOBS) "$(SIGNOFF_PART_FLAGS)" & part_signoff=$$!; \
 	step top-build  $(MAKE) top-final TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
 	step top-eco    $(MAKE) top-eco TOP_CORES=$(TOP_CORES_SIGNOFF) || status=1; \
 	wait $$part_signoff || status=1; \
-	level sce_top $(TOP_CORES_SIGNOFF) & top_signoff=$$!; \
+	level sce_top $(TOP_CORES_SIGNOFF) "$(SIGNOFF_TOP_FLAGS)" & top_signoff=$$!; \
 	step own-checks-early $(MAKE) check-own OWN_CHECKS="$(OWN_CHECKS_EARLY)" || status=1; \
 	wait $$top_signoff || status=1; \
 	step own-checks-late $(MAKE) check-own OWN_CHECKS="$(OWN_CHECKS_LATE)" || status=1; \

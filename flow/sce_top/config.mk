@@ -76,7 +76,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/sce_top_floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(FLOW_SCRIPTS)/sce_top_pdn.tcl
-export POST_PDN_TCL        = $(FLOW_SCRIPTS)/sce_top_pins.tcl
+# After the grid: the ports, then a placement blockage under each M5
+# VSS/VDD strap pair (sce_top_stack_blockages.tcl), where a cell stands
+# between two via stacks 72 nm apart; run 121's router could not clear
+# the one port buffer placed there.
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/sce_top_post_pdn.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
