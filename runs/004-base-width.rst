@@ -37,18 +37,18 @@ base width  cells   logic   flops  cells um2  utilization  SLVT
 The units other than the multiplier do not change with the width. Their
 counts at base 8 are listed below, taken from the synthesis report.
 
-==============  =====  ========
-unit            cells  area um2
-==============  =====  ========
-sce_gfmul       19,465 2,520
-sce_unpack      4,454  679
-sce_operand     2,916  425
-sce_part_io     2,520  373
-sce_bank x4     3,264  198
-sce_accum       1,585  229
-sce_fold        1,374  256
-sce_seq         1,121  137
-==============  =====  ========
+==============  ======  ========
+unit            cells   area um2
+==============  ======  ========
+sce_gfmul       19,465  2,520
+sce_unpack      4,454   679
+sce_operand     2,916   425
+sce_part_io     2,520   373
+sce_bank x4     3,264   198
+sce_accum       1,585   229
+sce_fold        1,374   256
+sce_seq         1,121   137
+==============  ======  ========
 
 3 Decision
 ==========

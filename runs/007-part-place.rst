@@ -92,14 +92,14 @@ The cell area per 20 um column from the west edge is listed below. The
 band between each SRAM pair has 34.6 um of height, so its free area is
 about half of a column.
 
-===========  ========  ===================================
-x (um)       cells um2  main contents
-===========  ========  ===================================
-0 - 40       1,163     port registers, unpack FIFO, accumulators, sequencer
-40 - 120     990       operand registers, fold, lo bank logic
-120 - 240    2,815     multiplier (80% of it at x 146 to 223)
-240 - 340    68        hi SRAMs, few cells
-===========  ========  ===================================
+=========  =========  ====================================================
+x (um)     cells um2  main contents
+=========  =========  ====================================================
+0 - 40     1,163      port registers, unpack FIFO, accumulators, sequencer
+40 - 120   990        operand registers, fold, lo bank logic
+120 - 240  2,815      multiplier (80% of it at x 146 to 223)
+240 - 340  68         hi SRAMs, few cells
+=========  =========  ====================================================
 
 The accumulators sit at the west edge next to the 384 sum outputs, and the
 multiplier lies in the planned band. The hi bank logic sits west of its

@@ -3,9 +3,9 @@
 .. Scripted ECO of the routed partition
 .. ======================================================================
 
-=============================================
+==============================================
 Run 015: ECO of the routed partition (stopped)
-=============================================
+==============================================
 
 1 Edits
 =======

@@ -3,9 +3,9 @@
 .. Third ECO attempt on the routed partition, and the top ECO of run 108
 .. ======================================================================
 
-==================================================================
+===================================================================
 Runs 017 and 108: ECOs of both levels (lost with the build machine)
-==================================================================
+===================================================================
 
 1 Run 017: partition ECO, third attempt
 =======================================

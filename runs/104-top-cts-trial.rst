@@ -3,9 +3,9 @@
 .. Trial clock trees and global route of the top
 .. ======================================================================
 
-=====================================================
+======================================================
 Run 104: trial clock trees and global route of sce_top
-=====================================================
+======================================================
 
 1 Setup
 =======

@@ -44,11 +44,11 @@ crossings     fail     no [[crossing]] entries: 876 crossings unlisted in
 equiv         fail     15 partition ``scan_in`` pins differ from the
                        synthesised netlist (rewired by stitching)
 rtl           fail     1,171 of 6,325 registers unproved (section 4)
-routing, lvs, pass     each failed only on its stale pending row
-power,                 (power 347.5 mW)
+routing,      pass     each failed only on its stale pending row
+lvs, power,            (power 347.5 mW)
 parasitics,
-corners, sdc,
-clocks,
+corners,
+sdc, clocks,
 constrained,
 exceptions
 antenna       pass     the kit has no antenna rules; failed on its stale

@@ -3,9 +3,9 @@
 .. Sign-off run on the final top, and the own checks of this round
 .. ======================================================================
 
-==============================================================
+================================================================
 Run 112: sign-off of the final top, and the project's own checks
-==============================================================
+================================================================
 
 1 What was run
 ==============

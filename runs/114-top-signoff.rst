@@ -3,9 +3,9 @@
 .. Whole sign-off of run 113's top again, with the revised pending list
 .. ======================================================================
 
-==================================================================
+======================================================================
 Run 114: whole sign-off of run 113's top with the revised pending list
-==================================================================
+======================================================================
 
 1 What was run
 ==============
