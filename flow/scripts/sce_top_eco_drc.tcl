@@ -335,6 +335,28 @@ foreach net [dict values $nets] {
 }
 puts "ECO DRC: [llength $moved] cells moved, [dict size $nets] nets to route again: [lsort [dict keys $nets]]"
 
+# The tree's trunk nets carry the clock tree's non-default rules (double
+# spacing on every layer). A router called again on the routed database
+# judges their existing wires by that spacing against the rails, which
+# the first route did not: on run 122's routed top one pass with no cell
+# moved read 270 violations, 268 of them clock-tree nets against VDD or
+# VSS on M1 and M2 near their pins, and the same pass with the rules
+# cleared read only the two that the first route had left. With the rules
+# cleared this step moved input536 and 8 neighbours on that top and the
+# router ended clean in 9 passes (177, 83, 57, 57, 2, 2, 1, 1, 0
+# violations; 27.5 min on 4 threads). The wires already routed keep
+# the spacing they were built with, and the kit's rules are checked by
+# sign-off's drc; so the rules are cleared on every net that is not
+# routed again, and a net that is keeps its rule.
+set ndr_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $nets [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+  }
+}
+puts "ECO DRC: non-default rules cleared on $ndr_cleared nets not routed again"
+
 global_route -congestion_iterations 30 -allow_congestion
 eco_detailed_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
