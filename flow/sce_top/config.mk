@@ -135,6 +135,10 @@ export SKIP_ANTENNA_REPAIR    = 1
 # stopped; run 119 reached none in 28 passes.
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# The strap pairs' placement blockages go before the fillers, which then
+# close every row's n-well (run 123's lvs read 1,519 n-wells with no tap).
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/sce_top_stack_fill.tcl
+
 # ----------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------

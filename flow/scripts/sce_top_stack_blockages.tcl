@@ -15,6 +15,13 @@
 # therefore a placement blockage over the core rows. It takes about 6 of
 # the 200 sites between pairs (10.8 um pitch). Routing over the pairs is
 # left as it is. Sourced after the grid is built (sce_top_post_pdn.tcl).
+#
+# The blockages hold for placement alone. No filler may land in one, so
+# the cells' n-wells stopped at each pair: in make signoff run 123 the
+# top's lvs item read 1,519 n-wells with no tap, each a row piece between
+# two pairs with no tap cell of its own. Before the fillers are placed the
+# blockages are taken away again (sce_top_stack_fill.tcl, with
+# stack_action set to remove), so that the fillers close every row.
 
 proc sce_top_stack_pairs {block layer_name max_gap} {
   set boxes {}
@@ -55,6 +62,9 @@ proc sce_top_stack_pairs {block layer_name max_gap} {
   return $pairs
 }
 
+if {![info exists stack_action]} {
+  set stack_action create
+}
 set stack_block [ord::get_db_block]
 set stack_core  [$stack_block getCoreArea]
 # The pair's gap is 72 nm; anything up to 100 nm is taken as a pair.
@@ -62,17 +72,38 @@ set stack_pairs [sce_top_stack_pairs $stack_block M5 [ord::microns_to_dbu 0.1]]
 if {[llength $stack_pairs] == 0} {
   error "stack blockages: the grid has no M5 strap pair"
 }
-set stack_count 0
+set stack_boxes {}
 foreach pair $stack_pairs {
   lassign $pair x0 y0 x1 y1
   set y0 [expr {max($y0, [$stack_core yMin])}]
   set y1 [expr {min($y1, [$stack_core yMax])}]
   set x0 [expr {max($x0, [$stack_core xMin])}]
   set x1 [expr {min($x1, [$stack_core xMax])}]
-  if {$x1 <= $x0 || $y1 <= $y0} {
-    continue
+  if {$x1 > $x0 && $y1 > $y0} {
+    lappend stack_boxes [list $x0 $y0 $x1 $y1]
   }
-  odb::dbBlockage_create $stack_block $x0 $y0 $x1 $y1
-  incr stack_count
 }
-puts "stack blockages: $stack_count placement blockages under [llength $stack_pairs] M5 strap pairs"
+set stack_count 0
+if {$stack_action eq "create"} {
+  foreach box $stack_boxes {
+    odb::dbBlockage_create $stack_block {*}$box
+    incr stack_count
+  }
+  puts "stack blockages: $stack_count placement blockages under [llength $stack_pairs] M5 strap pairs"
+} elseif {$stack_action eq "remove"} {
+  # Only the blockages that this script made, found by their boxes; the
+  # floorplan's own over the partition columns stay.
+  foreach blockage [$stack_block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $stack_boxes} {
+      odb::dbBlockage_destroy $blockage
+      incr stack_count
+    }
+  }
+  if {$stack_count != [llength $stack_boxes]} {
+    error "stack blockages: $stack_count of [llength $stack_boxes] blockages under the M5 strap pairs found to remove"
+  }
+  puts "stack blockages: $stack_count placement blockages under the M5 strap pairs removed before the fillers"
+} else {
+  error "stack blockages: unknown action $stack_action"
+}
