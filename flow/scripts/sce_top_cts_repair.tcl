@@ -48,6 +48,17 @@ estimate_parasitics -placement
 scan_enable_split::run $block scan_en
 
 # ----------------------------------------------------------------------
+# Scan chain ends
+# ----------------------------------------------------------------------
+
+# Each chain's last flop is a port register of the scan budget; a chain
+# whose last flop is clocked far from the mean ends on a nearer one (the
+# reason is in the script). Done before the repair, which then sees the
+# chains as they stay.
+source $::env(FLOW_SCRIPTS)/sce_top_scan_tail.tcl
+scan_tail::run $block 16
+
+# ----------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------
 
