@@ -54,3 +54,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 121,2026-12-27,sce_top,droute,,,,0,2,,"make signoff in a clean clone of 2ea8d9e, empty build/ and HOME (11/8/6 threads): partition run 030 SIGNOFF PASS; top: scan-enable split 311 BUFx4f, 4,750 hold buffers in the tree step (run 119: 3,016), setup +0.21 ps after global route with no overflow; detailed routing 15,157 ... 47, 3, then 2 M3 spacing violations (net535 of the port buffer input536 against the VDD M2-M5 stack at 348.3, 1.6 um) from pass 12 to pass 48; pass 49 ran over 20 min on one region and the run was stopped at 20:21 after 2 h 35 min; no top sign-off, own checks or hand-off"
 122,2026-12-27,sce_top,eco,,,,,436,,"the top's steps of make signoff again from run 121's global route, at commits a76b704 and 8c21265 (8 threads), not a make signoff in one piece: routing stopped after 30 passes with the same 2 violations (56 min); top-eco's DRC step moved input536 7 sites west clear of both stacks and 8 neighbours to make room (18 nets rerouted); the router on the routed database read 436 violations after its first pass and 351 after its second, stopped on DRT-1231 (g_row[1].u_row_station/chal[126]/D), and its fallback full route was stopped at 21:43 for time; no sign-off"
 032,2026-12-27,sce_part,signoff,2.31,0,-0.65,0,0,,"trial of the SRAM abstract with the freed strip obstructed again only beyond 132 nm of every pin (4 pieces a macro: the pinless end of the pin edge and the three wide gaps; sce_part_sram_lef.py --obstruct-strip-ends), from run 029's tree with the master's obstructions edited in the database, 4 threads: global route and detailed routing again, clean in 7 passes (12,955, 1,825, 945, 61, 2, 2, 0); make check-sram-strip PASS on all four SRAMs (run 030: 2 shapes); signoff --only parasitics,slack,routing,clocks,electrical on the base variant: routing, electrical, parasitics and clocks pass, setup +2.31 ps at SS before any ECO (run 030: +11.18 ps), slack fails on hold -0.65 ps at FF on bist_pattern[1] to u_io/bist_pattern_q[1] (1 endpoint); so the option stays off in the flow"
+124,2026-12-27,sce_top,grt,-15.03,-630.6,20.01,0,,,"trial of the stack blockages (9c4b9e6) from run 121's partition views, 4 threads, stopped after global route: 7 placement blockages under the 7 M5 strap pairs (6 in the spine); no overflow; 5,624 hold buffers in the tree step (run 121: 4,750); the flow's worst setup -15.03 ps is its own 937 ps scan_en budget into u_apb_regs scan enables (sce_top_scan.sdc), which sign-off's modes hold constant; make signoff run 123 then read the same figures on 8 threads"
+125,2026-12-28,sce_top,eco,,,,,0,,"top DRC step with the clock tree's non-default rules cleared on nets not routed again (c2a752c), on run 122's routed top (2 violations at input536), 4 threads: a no-move router pass read 2 violations with the rules cleared (270 with them, 268 on clock-tree nets); the step moved input536 7 sites west and 8 neighbours, routed 18 nets again and ended clean in 9 passes (177, 83, 57, 57, 2, 2, 1, 1, 0) in 27.5 min; not signed off"
+033,2026-12-27,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 123 (clean clone of 9c4b9e6, 11 threads): the same partition files as run 030, and the same figures to the last digit; routed clean in 7 passes; ECO no swap; whole sign-off SIGNOFF PASS, 28 checks passed, 19 min on 6 threads; check-sram-strip FAIL as in run 030 (2 shapes)"
+123,2026-12-28,sce_top,signoff,6.74,0,6.74,0,0,5470,"make signoff in a clean clone of 9c4b9e6 (top stack blockages), empty build/ and HOME, 11/8/6 threads, 3 h 30 min: partition run 033 SIGNOFF PASS; top: 7 blockages, 5,624 hold buffers, no overflow, routed clean in 8 passes (14,139 ... 1, 0), DRC step nothing to move, 14 VT swaps; sign-off SIGNOFF FAIL, 26 passed, failed clocks (port skew 51.6 ps at SS, limit 46.85: the last flops of scan chains 14 and 7 on g_row[2]'s early sum chain) and lvs (1,519 n-wells with no tap: no fillers in the blockages); setup +6.74 ps, hold +6.74 ps FF, clock slew 34.9 ps, IR 1.340%, power 348.2 mW, drc pass; own checks pass but check-sram-strip; handoff 90 files, 636 MB"
+126,2026-12-28,sce_top,lvs,,,,,,,"run 123's routed top with the strap-pair blockages removed before the fillers (de8891d), 4 threads: fillers placed again, finish and top-eco as in make signoff; signoff --only lvs: PASS, 7 of 7 items (run 123: 1,519 n-wells with no tap)"

@@ -14,43 +14,36 @@ moves one 512-bit beat a cycle. The specification is `doc/spec.rst`, the
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 119, with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 123 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
-The design is **not signed off**. Its last `make signoff`, run 121, ran in
-a clean clone of commit 2ea8d9e with an empty `build/` and an empty HOME
-(`runs/121-make-signoff.rst`):
+The design is **not signed off**. Its last `make signoff`, run 123, ran in
+a clean clone of commit 9c4b9e6 with an empty `build/` and an empty HOME
+in 3 h 30 min (`runs/123-make-signoff.rst`):
 
-- The partition `sce_part` (run 030) ends **SIGNOFF PASS**, all 28 checks
-  passed: setup +11.18 ps, hold +5.15 ps at FF, clock-pin slew 24.3 ps,
-  port-register skew 25.4 ps, IR 0.547% VDD and 0.608% VSS, drc and lvs
-  clean.
-- The top `sce_top` was not signed off. Its detailed routing kept two M3
-  spacing violations from its 12th pass on, at the port buffer
-  `input536`, which stands between a VSS and a VDD M5 via stack, and the
-  run was stopped in the 49th pass, which had run over 20 minutes. The top's last complete sign-off
-  is run 119's, on run 027's partition: SIGNOFF FAIL on its level check
-  only (the partition then failed) and on its record, since recorded
-  again.
-- After the run the top's detailed routing stops after 30 passes (commit
-  a76b704), and `make top-eco` begins with a DRC step that moves each cell
-  behind a violation left by the router and routes its nets again
-  (commits a76b704, 8c21265). On run 121's routed top the step moved the
-  buffer clear of both stacks, but the router, called again on the routed
-  database, found 436 violations in its first pass and stopped on a pin
-  without access point in its third (DRT-1231); its fallback, a full
-  route, was stopped for time. This step has not yet ended on a real
-  database.
-- Own checks: `check-sram-strip` fails on run 030's partition (two M4
-  shapes of another bank's address net at the pinless west end of an
-  SRAM's pin edge). Flat timing (`check-flat`) now reads the top's
-  constraints as sign-off applied them (commit 2fc9d7f) and passes on
-  run 119's outputs; its earlier -9.1 ps came from the flat netlist
-  moving the port budgets' reference onto a partition register.
+- The partition `sce_part` (run 033) ends **SIGNOFF PASS**, all 28 checks
+  passed, with the figures of run 030 to the last digit.
+- The top `sce_top` ends SIGNOFF FAIL with 26 checks passed. It routed
+  clean in 8 passes, with a placement blockage under each M5 strap pair of
+  the spine (commit 9c4b9e6), and failed on two items:
+  - clocks: port-register skew 51.6 ps at SS against 46.85 ps, on the
+    last flops of scan chains 14 and 7, which the functional modes' scan
+    budget makes port registers and which sat on `g_row[2]`'s early sum
+    chain;
+  - lvs: 1,519 n-wells with no tap, since no filler may stand in the new
+    blockages.
+- Both have a fix in the flow since the run, tried but not yet run in
+  `make signoff`: the blockages are removed before the fillers (commit
+  de8891d; lvs passed on run 123's routed top, trial 126), and the tree
+  step ends each chain on a flop clocked near the port registers' mean
+  (commit 259e9b6; trial 127, section 6.4 of the record).
+- Own checks: all pass but `check-sram-strip` (two M4 shapes at the
+  pinless west end of an SRAM's pin edge, as in run 030).
 
 Every open item is in `signoff/pending` or below with its figure and
-cause.
+cause. The pending rows of run 123's top must leave the list before the
+next `make signoff`, since a row under which nothing fails fails its item.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -60,55 +53,56 @@ setup at the top in run 113, proved by `make formal`), and the
 multiplier written without self-instantiating modules (commit 6b82a2d,
 the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). Runs 119 and 121 include all three.
+1.9). Runs 119 to 123 include all three.
 
 Release 1.0 is not marked, since no `make signoff` has signed both levels.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`, table in `runs/runs.csv`).
-The partition's figures are those of run 030, from the `make signoff` of
-commit 2ea8d9e (run 121). The top's figures are those of run 119, from the
-`make signoff` of commit 9f98dcf, on run 027's partition, since no later
-top was signed off; the own checks' figures come from run 119 as well.
-Sign-off figures come from `signoff run` with extracted parasitics at SS,
-TT and FF and 5% OCV.
+All come from the `make signoff` of commit 9c4b9e6 (run 123): the
+partition's from its run 033, the top's and the own checks' from run 123
+itself, where the top did not sign off. Sign-off figures come from
+`signoff run` with extracted parasitics at SS, TT and FF and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +11.18 ps; top +5.9 ps in func and mbist, +142.9 ps in shift | 030, 119 |
-| hold at FF, TT and SS | slack >= 0 | partition +5.15 ps (FF), +15.30 ps (TT), +21.81 ps (SS); top +6.2 ps (FF), +18.2 ps (TT), +33.9 ps (SS) | 030, 119 |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 25.4 ps; top 44.0 ps | 030, 119 |
-| clock-pin slew at TT | at most 60 ps | partition 24.3 ps; top 31.4 ps | 030, 119 |
-| slew and capacitance | Liberty limits (320 ps) | partition 0 pins over (worst 292 ps); top 0 pins over | 030, 119 |
-| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 030, 119 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; partition 29 of 30 and 16 of 20 mutants caught, top 93.3% | 030, 119 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) | 030 |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 38,264 in the final database | 119 |
-| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 030, 119 |
-| SLVT share | at most 32% of cells | partition 19.68%, top 20.79% | `make check-vt`, 119 |
-| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 119 |
-| power at the workload | (for IR) | partition 42.30 mW, top 348.6 mW with its partitions | 030, 119 |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.547% VDD, 0.608% VSS; top 1.195% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 030, 119 |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.179% VDD, 2.437% VSS, with the top figures of `make check-ir-top`; 2.186% and 2.443% with sign-off's top maps (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 119 |
-| LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 030, 119 |
-| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes | `make check-gls`, `make check-bist`, 119 |
-| flat timing across both levels | slack >= 0 | setup +6 ps (slow), hold +1 ps (fast), all six modes and corners pass with commit 2fc9d7f | `make check-flat` on run 119's outputs |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +11.18 ps; top +6.74 ps in func and mbist, +131.7 ps in shift | 033, 123 |
+| hold at FF, TT and SS | slack >= 0 | partition +5.15 ps (FF), +15.30 ps (TT), +21.81 ps (SS); top +6.74 ps (FF), +24.6 ps (TT), +23.4 ps (SS) | 033, 123 |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 25.4 ps; **top 51.6 ps, missed** (2 scan-chain ends) | 033, 123 |
+| clock-pin slew at TT | at most 60 ps | partition 24.3 ps; top 34.9 ps | 033, 123 |
+| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels | 033, 123 |
+| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 033, 123 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; partition 29 of 30 and 16 of 20 mutants caught | 033, 123 |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) | 033 |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 25,653 at sign-off's count, 38,153 placed | 123 |
+| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 033, 123 |
+| SLVT share | at most 32% of cells | partition 19.71%, top 20.83% | `make check-vt`, 123 |
+| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 123 |
+| power at the workload | (for IR) | partition 42.30 mW, top 348.2 mW with its partitions | 033, 123 |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.547% VDD, 0.608% VSS; top 1.13% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 033, 123 |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.087% VDD, 2.430% VSS, with the top figures of `make check-ir-top` (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 123 |
+| LVS | pass | partition pass; **top failed on n-wells** (1,519 with no tap) | 033, 123 |
+| DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 033, 123 |
+| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes | `make check-gls`, `make check-bist`, 123 |
+| flat timing across both levels | slack >= 0 | setup +4 ps (slow), hold +2 ps (fast), all six modes and corners pass | `make check-flat`, 123 |
 
 ## Closed
 
-- The partition signs off in `make signoff` (run 121, partition run 030):
-  bounded port-skew moves in the tree step (commit c2d0316), a slew repair
-  in the partition ECO (commit 896127a) and a flow-only hold margin of
-  20 ps on the control inputs (commit 51e9eda) met run 027's input hold,
-  clock-pin slew and slew misses.
+- The top routes clean: a placement blockage under each M5 strap pair
+  keeps cells from between two via stacks 72 nm apart, where run 121's
+  port buffer kept two violations (commit 9c4b9e6, run 123: 8 passes).
+- The top's DRC step, if the router leaves violations, clears the clock
+  tree's non-default rules on the nets it does not route again, which a
+  second router call otherwise flags against the rails (commit c2a752c;
+  on run 122's top it moved the boxed-in buffer and routed clean in 9
+  passes, trial 125).
+- The partition signs off in `make signoff` (runs 030 and 033): bounded
+  port-skew moves in the tree step (commit c2d0316), a slew repair in the
+  partition ECO (commit 896127a) and a flow-only hold margin of 20 ps on
+  the control inputs (commit 51e9eda).
 - Flat timing reads the top's port budgets as sign-off does (commit
-  2fc9d7f); run 119's -9.1 ps on `m_axi_wready` was the flat netlist's
-  reference register, not the path, and the corrected check passes.
-- The top's setup and slew misses of run 118: its ECO judges port paths
-  from the project's SDC on routed parasitics (commit 80a9c57), and each
-  crowded `scan_en` net gets local drivers in the tree step (commit
-  fe51a08); run 119 passes both.
+  2fc9d7f) and passes on run 123.
 - The top's equivalence and RTL comparison prove every point, with the
   scan chains on the RTL's partition pins and balanced within 0.4% of their
   mean, and every register name kept (commits 6dde806 and 0c633b7).
@@ -117,32 +111,25 @@ TT and FF and 5% OCV.
   (commit cb08c72); no `tool:` row is left.
 - The partition's IR is met without slowing any clock buffer (commit
   2a60622), and the SRAM clock taps put no hold cell on an SRAM input
-  (commit 92e3b89, shown in run 026; 3,103 HB cells in run 030 against
-  3,552 in run 025).
+  (commit 92e3b89).
 - The four-state check passes on the whole-top RTL with the recoded
-  multiplier (run 119).
+  multiplier.
 
 ## Open
 
-- The top's detailed routing on run 030's views (run 121) kept two M3
-  spacing violations at the port buffer `input536`. The DRC step of `make
-  top-eco` (commits a76b704, 8c21265) moved the buffer clear of the via
-  stacks, but the router, called again on the routed database, read 436
-  violations after its first pass and stopped on DRT-1231 in its third.
-  With no cell moved, the same routing read 270, 268 of them clock-tree
-  nets against the rails, which the first route had not flagged; the
-  cause is not known yet.
-- `make signoff` must run again in one piece with a top that routes clean;
-  on this machine it takes about 4 h 15 min.
+- The top's port-register skew and n-wells of run 123, fixed in the flow
+  after the run (commits 259e9b6 and de8891d) and tried in trials 126 and
+  127, not yet in `make signoff`; on this machine it takes about 3 h 30 min.
 - `check-sram-strip`: two partition M4 shapes at the pinless west end of
-  an SRAM's pin edge (run 030). Obstructing the strip's pinless ends in
-  the run-time abstract (`PART_SRAM_STRIP_ENDS=1`) routed clean and passed
-  the check in trial run 032, but missed hold at FF by 0.65 ps on
-  `bist_pattern[1]`, so the flow leaves it off.
-- The top's port-register skew is 44.0 ps against 46.85 ps (94% of the
-  limit, run 119).
-- The top's tree step put in 4,750 hold buffers on run 030's views (run
-  121), against 3,016 in run 119; why was not read.
+  an SRAM's pin edge (runs 030 and 033). Obstructing the strip's pinless
+  ends in the run-time abstract (`PART_SRAM_STRIP_ENDS=1`) routed clean
+  and passed the check in trial run 032, but missed hold at FF by 0.65 ps
+  on `bist_pattern[1]`, which already has the flow's 20 ps input hold
+  margin, so the flow leaves the option off.
+- The top's tree step put in 5,624 hold buffers in run 123, against 4,750
+  in run 121 and 3,016 in run 119; why was not read. The partitions'
+  input hold requirements in their views moved by -3 ps on average
+  between runs 119 and 121, so they are not the cause.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
@@ -191,7 +178,9 @@ README changed. With a PATH that leads to the system's Python 3.13 instead,
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). Run 119 took 4 h 12 min with 11, 8 and 6 threads on
-this machine's 15 cores; in run 121 the partition's build and ECO took
-47 min and its sign-off 16 min. `build/` holds every result and is not part of
+`SIGNOFF_PART_JOBS`). Run 123 took 3 h 30 min with 11, 8 and 6 threads on
+this machine's 15 cores. A level whose figures have moved since
+`runs/signoff.csv` was written is run with `SIGNOFF_PART_FLAGS=--record`
+or `SIGNOFF_TOP_FLAGS=--record`; the record item is then not applicable
+and the file it writes is committed. `build/` holds every result and is not part of
 the repository.
