@@ -377,3 +377,40 @@ for any of them.
      - None yet: the flow has no blockage that keeps the strip to the pin
        landings.
      - ``make check-sram-strip`` (open)
+   * - I18
+     - The top's M5 supply straps run in VSS/VDD pairs with a 72 nm gap
+       and a via stack to every rail; a cell under a pair stands between
+       two stacks, and in run 121 the router kept two M3 violations at the
+       port buffer ``input536`` there through 37 passes.
+     - major
+     - A placement blockage under each pair (commit 9c4b9e6); run 123
+       routed clean in 8 passes.
+     - routing item at the top (run 123)
+   * - I19
+     - The blockages of I18 kept fillers out as well, and 1,519 row pieces
+       between pairs without a tap had open n-wells (run 123).
+     - major
+     - The blockages are removed before the fillers (commit de8891d); lvs
+       passed on run 123's routed top (trial 126).
+     - lvs item at the top (open until make signoff)
+   * - I20
+     - A router called again on the routed top judged the clock tree's
+       routed wires by its non-default rules against the rails and read
+       268 violations the first route had not, so the DRC step could not
+       end clean (run 122).
+     - moderate
+     - The rules are cleared on the nets that are not routed again
+       (commit c2a752c); the step then routed clean on run 122's top
+       (trial 125).
+     - the DRC step of ``make top-eco`` (trial 125)
+   * - I21
+     - The last flop of each scan chain is a port register of the
+       functional modes' scan budget; two chains ended on a sum chain
+       clocked about 50 ps early, and port skew read 51.6 ps against
+       46.85 ps (run 123).
+     - moderate
+     - The tree step ends a chain whose last flop is over 20 ps from the
+       port registers' mean on its flop nearest the mean (commit 259e9b6);
+       trial 127 read every end within 23.5 ps at global route, and
+       check-scan passed.
+     - clocks item at the top (open until make signoff)
