@@ -207,3 +207,26 @@ end on ``g_row[2].u_row_station/store_data_out[70]`` (-0.4 ps) and
 chain's last flop read within 23.5 ps of the mean, and ``make check-scan``
 on that netlist flushed all 16 chains (2,821 to 2,972 flops, the same
 lengths and polarities as run 123).
+
+The trial was then routed on 8 threads: 17 passes in 46 min 54 s (13,859,
+2,663, 2,199, 149, 47, 10, 10, then 5 for eight passes, then 0), with a
+peak of 20.3 GB; the filler step removed the 7 blockages first and placed
+71,591 fillers. ``make top-eco``: the DRC step read no violation, the
+threshold-voltage step swapped 10 cells and ended at setup +5.35 ps and
+hold +11.68 ps in the flow's view. ``signoff run --only
+parasitics,slack,clocks,lvs,routing`` (8 threads) passed all five items:
+
+==========================  =========================================
+figure                      trial 127
+==========================  =========================================
+port-register skew          34.3 ps at SS (limit 46.85; run 123:
+                            51.6 ps, run 119: 44.0 ps)
+clock-pin slew at TT        34.8 ps (limit 60)
+setup, worst at SS          +4.65 ps
+hold, worst                 +11.62 ps
+lvs                         PASS, 7 of 7 items
+routing                     PASS, 0 router violations
+==========================  =========================================
+
+This is a trial from run 123's placement, not a ``make signoff`` in one
+piece.
