@@ -230,3 +230,19 @@ routing                     PASS, 0 router violations
 
 This is a trial from run 123's placement, not a ``make signoff`` in one
 piece.
+
+A whole ``signoff run`` of the trial's top (12 threads, 53 min) then
+ended SIGNOFF FAIL with 27 checks passed, among them clocks, lvs, drc
+(2,707 s), ir, equiv, rtl and gatesim, and two failed:
+
+- levels: ``sce_part: no run of its own has judged this GDS``. The trial's
+  clone takes the partition from run 123's build through a link, and its
+  own ``build/signoff/sce_part`` is empty, so no partition report stood
+  beside the top.
+- record: ``power_mw`` 9.79 against 347.78 recorded. That is the top's
+  own power without the eight partitions: 9.79 + 8 x 42.30 = 348.2 mW,
+  run 123's figure with the partitions' reports present. The other 18
+  figures lay within 2%.
+
+Both follow from the trial's missing partition report, not from the top;
+they are to be judged again in the next ``make signoff``.

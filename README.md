@@ -39,8 +39,10 @@ in 3 h 30 min (`runs/123-make-signoff.rst`):
   step ends each chain on a flop clocked near the port registers' mean
   (commit 259e9b6). Trial 127, from run 123's placement with both, routed
   clean and passed the parasitics, slack, clocks, lvs and routing items
-  (port skew 34.3 ps, setup +4.65 ps, hold +11.62 ps; section 6 of the
-  record).
+  (port skew 34.3 ps, setup +4.65 ps, hold +11.62 ps). Its whole
+  sign-off passed 27 checks, drc among them, and failed only levels and
+  record, because the trial's clone had no partition sign-off report
+  beside the top (section 6 of the record).
 - Own checks: all pass but `check-sram-strip` (two M4 shapes at the
   pinless west end of an SRAM's pin edge, as in run 030).
 
