@@ -47,8 +47,9 @@ in 3 h 30 min (`runs/123-make-signoff.rst`):
   pinless west end of an SRAM's pin edge, as in run 030).
 
 Every open item is in `signoff/pending` or below with its figure and
-cause. The pending rows of run 123's top must leave the list before the
-next `make signoff`, since a row under which nothing fails fails its item.
+cause. Run 123's two top misses are no longer listed in `signoff/pending`,
+since both fixes are in the flow and a row under which nothing fails fails
+its item; the next `make signoff` judges them.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
