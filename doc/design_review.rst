@@ -414,3 +414,16 @@ for any of them.
        trial 127 read every end within 23.5 ps at global route, and
        check-scan passed.
      - clocks item at the top (open until make signoff)
+   * - I22
+     - A partition net's M4 ran 16 nm inside an SRAM's outline at the
+       pinless end of its pin edge, in the strip that the run-time
+       abstract frees (check-sram-strip, runs 030 to 035); the abstract
+       option that obstructs those ends left a 0.65 ps hold miss at FF
+       on an input (runs 032 and 038).
+     - moderate
+     - The flow obstructs the ends (PART_SRAM_STRIP_ENDS=1), and the
+       partition ECO gives a slower flavour to data cells on paths with
+       under 2 ps of hold; a router ECO of the one net stopped on a pin
+       without access point and was not kept (trials 036 to 038).
+     - check-sram-strip and the partition's slack item (trial 038; open
+       until make signoff)

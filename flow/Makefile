@@ -26,9 +26,12 @@ PART_LOGS    = $(PART_WORK)/logs/asap7/sce_part/$(PART_VARIANT)
 PART_CONFIG  = $(PROJECT_ROOT)/flow/sce_part/config.mk
 PART_SRAM_LEF = $(PROJECT_ROOT)/build/flow/sce_part/macros/fakeram_256x128.lef
 # 1 obstructs the SRAM strip's pinless ends in the run-time abstract
-# (sce_part_sram_lef.py); off until its hold miss of run 032 is mended.
-# It takes effect when the abstract is written, in a fresh build.
-PART_SRAM_STRIP_ENDS ?= 0
+# (sce_part_sram_lef.py), so that no foreign M4 enters an SRAM's outline
+# there (make check-sram-strip). Its route missed hold at FF by 0.65 ps on
+# one input in runs 032 and 038, which the ECO's hold pass mends (trial
+# 038). 0 gives the abstract of runs 030 to 035. It takes effect when the
+# abstract is written, in a fresh build.
+PART_SRAM_STRIP_ENDS ?= 1
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             FLOW_HOME=$(FLOW_HOME) \
@@ -79,9 +82,10 @@ part-final: $(PART_SRAM_LEF)
 part-stage: $(PART_SRAM_LEF)
 	$(PART_ORFS) $(PART_STAGE)
 
-# The routed partition gets a setup ECO by threshold-voltage swaps in the
-# variant eco, which holds the partition's final database: cells on paths
-# that miss setup at the slow corner take a faster flavour of the same
+# The routed partition gets a hold and setup ECO by threshold-voltage swaps
+# in the variant eco, which holds the partition's final database: cells on
+# paths that keep less than 2 ps of hold take a slower flavour, and cells
+# on paths that miss setup at the slow corner a faster one, of the same
 # footprint, so no wire moves, and the final report and GDS are written
 # again (flow/scripts/sce_part_vt_eco.tcl). The top and the own checks
 # take this database. (The ECO of runs 015 to 020, which rerouted, did not

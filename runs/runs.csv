@@ -60,3 +60,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 123,2026-12-28,sce_top,signoff,6.74,0,6.74,0,0,5470,"make signoff in a clean clone of 9c4b9e6 (top stack blockages), empty build/ and HOME, 11/8/6 threads, 3 h 30 min: partition run 033 SIGNOFF PASS; top: 7 blockages, 5,624 hold buffers, no overflow, routed clean in 8 passes (14,139 ... 1, 0), DRC step nothing to move, 14 VT swaps; sign-off SIGNOFF FAIL, 26 passed, failed clocks (port skew 51.6 ps at SS, limit 46.85: the last flops of scan chains 14 and 7 on g_row[2]'s early sum chain) and lvs (1,519 n-wells with no tap: no fillers in the blockages); setup +6.74 ps, hold +6.74 ps FF, clock slew 34.9 ps, IR 1.340%, power 348.2 mW, drc pass; own checks pass but check-sram-strip; handoff 90 files, 636 MB"
 126,2026-12-28,sce_top,lvs,,,,,,,"run 123's routed top with the strap-pair blockages removed before the fillers (de8891d), 4 threads: fillers placed again, finish and top-eco as in make signoff; signoff --only lvs: PASS, 7 of 7 items (run 123: 1,519 n-wells with no tap)"
 127,2026-12-28,sce_top,signoff,4.65,0,11.62,0,0,,"trial from run 123's placement with the scan-tail step (259e9b6) and the blockages removed before the fillers (de8891d), 4 threads to global route, 8 after: 9 chains took another last flop, every end within 23.5 ps of the flow's mean at global route, check-scan PASS (16 chains flushed) on that netlist; routed clean in 17 passes (46.9 min, 20.3 GB); top-eco 10 VT swaps; signoff --only parasitics,slack,clocks,lvs,routing: all five pass, port skew 34.3 ps (run 123: 51.6), clock-pin slew 34.8 ps, setup +4.65 ps, hold +11.62 ps, lvs 7 of 7; whole signoff (12 threads, 53 min): SIGNOFF FAIL, 27 passed, failed levels (no partition report in the trial clone, which links run 123's partition build) and record (power 9.79 mW without the partitions' reports, 348.2 with them in run 123); not a make signoff"
+036,2026-12-28,sce_part,eco,,,,,,,"trial of a router ECO for check-sram-strip on run 033's routed partition (run 123's clone), 4 threads: the one net off its pins (u_bank_a_hi/sram_address[5]) lost its wires, the strip pieces were obstructed on M4, global route and detailed route again; the router's first pass stopped on u_accum/sum_inf[35]$_SDFF_PP0_/SE with no access point (DRT-1231) alone, with pin_access first, and with 3,792 nets within 10 um routed again; the full-route fallback was stopped each time; not kept"
+037,2026-12-28,sce_part,eco,11.18,0,5.15,,,,"the VT ECO's new hold pass (slower flavour on paths under 2 ps of hold in the flow's view) on run 033's routed partition, 2 threads: flow view hold -2.06 to +0.57 ps, 5 input buffers BUFx2 L to R, no setup swap; signoff --only slack,electrical,parasitics PASS, setup +11.18 ps, hold +5.15 ps (run 033's figures)"
+038,2026-12-28,sce_part,eco,6.50,0,2.16,0,0,,"fresh partition build of 1dc5625 with PART_SRAM_STRIP_ENDS=1, 4 threads, and part-eco with the hold pass: detailed route 12,955 ... 2, 2, 0 (trial 032's counts); base slack: setup +2.31, hold -0.65 ps at FF on bist_pattern[1] (trial 032's); ECO 18 hold swaps (input buffers L to R) and 1 setup swap; signoff --only slack PASS (setup +6.50, hold +2.16 ps), lvs, electrical, parasitics, routing, clocks and drc PASS; make check-sram-strip PASS on all four SRAMs"

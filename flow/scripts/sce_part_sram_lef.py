@@ -26,8 +26,10 @@ import sys
 # that obstructed every gap up to 72 nm from the enclosures left about
 # 2,100 M4 spacing, end-of-line and minimum-area violations that detailed
 # routing did not resolve (run 031). This one routed clean and passed the
-# strip check, but missed hold at FF by 0.65 ps on one input (run 032), so
-# the flow leaves it off (PART_SRAM_STRIP_ENDS) until that is mended.
+# strip check, but missed hold at FF by 0.65 ps on one input (runs 032
+# and 038); the partition ECO's hold pass by slower flavours mends that
+# (sce_part_vt_eco.tcl, trial 038), and the flow obstructs the ends
+# (PART_SRAM_STRIP_ENDS, default 1).
 PIN_DEPTH        = 24
 ENCLOSURE_END    = 11
 WIDE_SPACING     = 72

@@ -1,12 +1,13 @@
 # ======================================================================
 # sce_part_vt_eco.tcl
-# Setup ECO on the routed partition by threshold-voltage swaps alone
+# Setup and hold ECO on the routed partition by threshold-voltage swaps alone
 # ======================================================================
 
 # Reads the routed partition (6_1_fill.odb of the ECO variant, copied from
-# the routed base with its SPEF) and swaps cells on paths that miss setup
-# at the slow corner, and the drivers of pins over the slew limit, to a
-# faster flavour of the same cell (R to L to SL).
+# the routed base with its SPEF), swaps cells on paths that keep less than
+# the hold target to a slower flavour of the same cell (SL to L to R), and
+# cells on paths that miss setup at the slow corner, and the drivers of
+# pins over the slew limit, to a faster one (R to L to SL).
 # ASAP7's flavours of a cell share one footprint and one set of pin
 # shapes, so no wire moves and the routed database stays clean; only the
 # GDS is written again.
@@ -52,6 +53,17 @@ proc faster_master {master_name} {
   return ""
 }
 
+proc slower_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavour]} {
+    set next [expr {$flavour eq "SL" ? "L" : "R"}]
+    set master [[ord::get_db] findMaster ${stem}${next}]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return ""
+}
+
 proc worst_setup {} {
   return [worst_slack -max]
 }
@@ -62,6 +74,11 @@ proc worst_hold {} {
 
 proc path_slack {endpoint} {
   set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+  return [get_property $path slack]
+}
+
+proc path_hold_slack {endpoint} {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
   return [get_property $path slack]
 }
 
@@ -94,9 +111,79 @@ proc path_cells {path} {
 }
 
 puts "VT ECO: start, setup [format %.2f [worst_setup]] ps, hold [format %.2f [worst_hold]] ps"
-# Hold may not fall below the floor, nor below where it starts.
-set hold_floor [expr {min($hold_floor, [worst_hold])}]
 report_tns
+
+# ----------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------
+
+# A path that misses hold, or keeps less than hold_target, takes a slower
+# flavour of one of its data cells (SL to L to R), on the same footprint,
+# so no wire moves. Why: with the SRAM strip's pinless ends obstructed in
+# the run-time abstract (PART_SRAM_STRIP_ENDS), the routed partition of
+# run 032 missed hold at FF by 0.65 ps on bist_pattern[1] to
+# u_io/bist_pattern_q[1], an input that the tree step had already given
+# the flow's 20 ps input hold margin; the route, not the tree, took it.
+# A buffer added on the routed database would need a new route, while a
+# slower flavour adds delay where the cell stands. Each swap is kept only
+# if the path's hold slack rises and the worst setup slack stays at or
+# above the setup target (or where it started, if lower).
+set hold_target 2.0
+
+proc repair_hold_by_vt {hold_target setup_floor max_rounds} {
+  set swapped 0
+  set refused 0
+  set skipped {}
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set target ""
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                    -slack_max $hold_target -sort_by_slack] {
+      if {[lsearch -exact $skipped [get_full_name [get_property $path endpoint]]] < 0} {
+        set target $path
+        break
+      }
+    }
+    if {$target eq ""} {
+      break
+    }
+    set endpoint [get_property $target endpoint]
+    set before   [get_property $target slack]
+    set accepted 0
+    foreach entry [path_cells $target] {
+      lassign $entry cell inst
+      set old_master [$inst getMaster]
+      set new_master [slower_master [$old_master getName]]
+      if {$new_master eq ""} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */[$new_master getName]] 0]
+      set after [path_hold_slack $endpoint]
+      if {$after > $before && [worst_setup] >= $setup_floor} {
+        incr swapped
+        set accepted 1
+        puts "VT ECO: [$inst getName] [$old_master getName] to [$new_master getName] for hold,\
+              [get_full_name $endpoint] [format %.2f $before] to [format %.2f $after] ps"
+        break
+      }
+      replace_cell $cell [lindex [get_lib_cells */[$old_master getName]] 0]
+      incr refused
+    }
+    if {!$accepted} {
+      lappend skipped [get_full_name $endpoint]
+      puts "VT ECO: [get_full_name $endpoint] at [format %.2f $before] ps hold, no swap accepted"
+    }
+  }
+  puts "VT ECO: $swapped cells swapped for hold, $refused trials undone"
+}
+
+repair_hold_by_vt $hold_target [expr {min($setup_target, [worst_setup])}] $max_rounds
+
+# ----------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------
+
+# Hold may not fall below the floor, nor below where it stands now.
+set hold_floor [expr {min($hold_floor, [worst_hold])}]
 
 # One path at a time, found again after every change, since a swap
 # invalidates the timing paths found before it. An endpoint whose cells

@@ -127,11 +127,14 @@ itself, where the top did not sign off. Sign-off figures come from
   after the run (commits 259e9b6 and de8891d) and tried in trials 126 and
   127, not yet in `make signoff`; on this machine it takes about 3 h 30 min.
 - `check-sram-strip`: two partition M4 shapes at the pinless west end of
-  an SRAM's pin edge (runs 030 and 033). Obstructing the strip's pinless
-  ends in the run-time abstract (`PART_SRAM_STRIP_ENDS=1`) routed clean
-  and passed the check in trial run 032, but missed hold at FF by 0.65 ps
-  on `bist_pattern[1]`, which already has the flow's 20 ps input hold
-  margin, so the flow leaves the option off.
+  an SRAM's pin edge (runs 030 and 033). The flow now obstructs the
+  strip's pinless ends in the run-time abstract (`PART_SRAM_STRIP_ENDS`,
+  default 1), and the partition ECO gives a slower flavour to cells on
+  paths with under 2 ps of hold, which mends the 0.65 ps hold miss that
+  route left on `bist_pattern[1]`. In trial 038 (4 threads) the check
+  passed on all four SRAMs and sign-off's slack item passed (setup
+  +6.50 ps, hold +2.16 ps; `runs/038-part-strip-ends.rst`). Neither change
+  is in a `make signoff` yet.
 - The top's tree step put in 5,624 hold buffers in run 123, against 4,750
   in run 121 and 3,016 in run 119; why was not read. The partitions'
   input hold requirements in their views moved by -3 ps on average
@@ -178,7 +181,7 @@ README changed. With a PATH that leads to the system's Python 3.13 instead,
 | `make handoff` | the hand-off views of `doc/integration.rst` in `build/handoff/` |
 | `make bench`, `make unit`, `make formal` | the top-level testbench, the unit benches, the RTL proofs |
 | `make model-test`, `make cases` | the reference model's tests, and `tests/cases/` regenerated from the model |
-| `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage ECO for setup and slew, which gives its final database (variant `eco`) |
+| `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage ECO for hold, setup and slew, which gives its final database (variant `eco`) |
 | `make top-abstract`, `make top-final`, `make top-eco` | the partition's views for the top, the top to GDS, and its ECO (mesh straps, then a threshold-voltage setup ECO) |
 
 `make signoff` runs the partition's sign-off beside the top's build and
