@@ -165,11 +165,10 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit 967a240 ran `.ci/run` with an empty
+SLVT share. A clean clone of commit 5e6d308 ran `.ci/run` with an empty
 HOME and an otherwise empty environment (`env -i` with PATH alone, pyenv's
-Python 3.11 first on it) and passed in 18 min 10 s (2026-12-27), part of it
-beside a partition sign-off run; after that commit only records and the
-README changed. With a PATH that leads to the system's Python 3.13 instead,
+Python 3.11 first on it) and passed in 27 min 16 s (2026-12-28), beside a
+top build; after that commit only records and the README changed. With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
