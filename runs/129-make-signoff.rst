@@ -54,3 +54,72 @@ linked to run 128's, its output in its own folder. It ended
 **SIGNOFF PASS**, 29 checks passed (lock among them, 2 of 2 items);
 frozen, antenna, rebuilt, levels and faults were not applicable. It took
 47 min on 3 threads (its slowest check ended at 2,833 s).
+
+3 Top (run 129) and the own checks
+==================================
+
+The top built in 97 min on 8 threads (part of it beside ``.ci/run``) and
+its ECO in 9 min. Sign-off of the top ended **SIGNOFF PASS**, 29 checks
+passed (lock, frozen, antenna, rebuilt and faults not applicable), in
+69 min, with the record item judged against the committed
+``runs/signoff.csv`` (19 of 19 figures within 2%). Its figures: setup
++4.65 ps at SS, hold +11.62 ps at FF, power 348.2 mW, wire length
+656,330 um, cell area 5,470.7 um2, clocks 33 of 33 items. The partition's
+run 035 signed off in the same run, so both levels end SIGNOFF PASS from
+one ``make signoff`` of commit 1dc5625.
+
+The own checks: check-xprop, check-scan (4 and 16 chains flushed),
+check-vt (SLVT 19.71% and 20.83%), check-bist, check-gls, check-floorplan,
+check-flat, check-ir-top, check-ir and check-drc-top passed;
+``check-sram-strip`` failed as in runs 030 to 034 (the flow of commit
+1dc5625 leaves the strip ends open; the fix of trial 038 came after).
+
+``make check-bist`` on both final netlists:
+
+.. code-block:: text
+
+   PASS     none     netlist MBIST_STATUS 0x00000002, MBIST_FAIL 0x00000000 (257 s)
+   PASS     stuck    netlist MBIST_STATUS 0x00000006, MBIST_FAIL 0x00008000 (279 s)
+   PASS     coupling netlist MBIST_STATUS 0x00000006, MBIST_FAIL 0x00008000 (241 s)
+   PASS     rows     netlist MBIST_STATUS 0x00000006, MBIST_FAIL 0x80200401 (240 s)
+   BIST FAULTS PASS
+
+``make check-gls`` on both final netlists:
+
+.. code-block:: text
+
+   PASS     mbist    MBIST_STATUS 0x00000002 and MBIST_FAIL 0x00000000 at the end of a run, tdo_en right at 1563 of 1564 falling tck edges, 22 changes at rising edges or trst_n (14 s)
+   PASS     tap      MBIST_STATUS 0x00000012 and MBIST_FAIL 0x00000000 at the end of a run, tdo_en right at 1190 of 1192 falling tck edges, 112 changes at rising edges or trst_n (14 s)
+   GLS PASS
+
+``make check-ir`` at 1.25 times the workload (estimates, SRAM power
+taken as 4 mW a macro): partition 0.683% VDD at (40.88, 49.14) um and
+0.761% VSS at (40.88, 48.87) um; top 1.436% VDD at (353.21, 7.02) um and
+1.646% VSS at (365.04, 14.31) um; summed 2.119% VDD and 2.407% VSS
+against 3%. The four maps are in ``doc/images``.
+
+4 Timing in every mode
+======================
+
+``make timing-record`` (slacks in ps; setup at SS, hold at FF):
+
+.. code-block:: text
+
+   sce_part  func/mbist setup +11.2  shift setup +9074.2  hold +5.1 (FF), +15.3 (TT), +21.8 (SS)
+   sce_top   func/mbist setup +4.6   shift setup +135.9   hold +11.6 (FF), +23.8 (TT), +22.4 (SS)
+   flat      func/mbist setup +4.0 (slow)  shift +136.0  hold +2.0 (fast), +16.0 (slow); all PASS
+
+Worst paths: partition setup ``u_seq/pass_log_size[2]`` to
+``u_unpack/word_q[104]``, hold ``scan_in[3]`` to ``u_io/sum_inf[44]``;
+top setup ``u_dist/width_q[2]`` to ``u_dist/row_load_data[351]``, shift
+``u_apb_regs/request_data[8]`` to ``u_ctrl/stage_invalid``, hold
+``g_row[2]...chain_inf[58]`` to the same bit of ``g_row[1]``. No endpoint
+fails in any mode or corner.
+
+5 Hand-off and release
+======================
+
+``make handoff`` wrote 91 files, 636 MB, to ``build/handoff/``.
+The top's ``signoff run --release`` was not run: it takes about 70 min and
+no time was left in the session after run 129. The partition's release run
+passed (section 2).

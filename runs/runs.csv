@@ -66,3 +66,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,2026-12-28,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 128 (clean clone of 1dc5625, 11 threads, 58 min beside trials): run 030's figures to the last digit; SIGNOFF PASS, 28 checks, 21 min on 6 threads; its release run (signoff --release -j 3, from a clone of 1dc5625 beside the lock with build/ linked to run 128's): SIGNOFF PASS, 29 checks passed, lock 2 of 2"
 128,2026-12-28,sce_top,route,,,,,,,"make signoff in a clean clone of 1dc5625, 11/8/6 threads: partition run 034 SIGNOFF PASS; the top's detailed route was killed by the out-of-memory killer in its third pass (20.2 GB) while trial 038's partition route (16.8 GB) and the partition's release run ran beside it; every later step failed for want of the top; not a verdict on the flow"
 035,2026-12-28,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 129 (clean clone of 1dc5625, 11 threads, 73 min): detailed route 12,967, 1,654, 961, 16, 5, 5, 0 as run 030; ECO no swap; SIGNOFF PASS, 28 checks, 24 min on 6 threads, run 030's figures to the last digit"
+129,2026-12-28,sce_top,signoff,4.65,0,11.62,0,0,5470,"make signoff in a clean clone of 1dc5625, 11/8/6 threads: partition run 035 SIGNOFF PASS (28); top SIGNOFF PASS, 29 checks, record 19 of 19 within 2%; own checks all pass but check-sram-strip; timing record no failing endpoint; check-ir summed 2.119% VDD, 2.407% VSS at 1.25x; handoff 91 files, 636 MB"

@@ -18,33 +18,23 @@ register and port interface `doc/interface.rst`, and the hand-off notes
 
 ## Status
 
-The design is **not signed off**. Its last `make signoff`, run 123, ran in
-a clean clone of commit 9c4b9e6 with an empty `build/` and an empty HOME
-in 3 h 30 min (`runs/123-make-signoff.rst`):
+Both levels are **signed off** by one `make signoff`, run 129, in a clean
+clone of commit 1dc5625 with an empty `build/` and an empty HOME
+(`runs/129-make-signoff.rst`):
 
-- The partition `sce_part` (run 033) ends **SIGNOFF PASS**, all 28 checks
-  passed, with the figures of run 030 to the last digit.
-- The top `sce_top` ends SIGNOFF FAIL with 26 checks passed. It routed
-  clean in 8 passes, with a placement blockage under each M5 strap pair of
-  the spine (commit 9c4b9e6), and failed on two items:
-  - clocks: port-register skew 51.6 ps at SS against 46.85 ps, on the
-    last flops of scan chains 14 and 7, which the functional modes' scan
-    budget makes port registers and which sat on `g_row[2]`'s early sum
-    chain;
-  - lvs: 1,519 n-wells with no tap, since no filler may stand in the new
-    blockages.
-- Both have a fix in the flow since the run, tried but not yet run in
-  `make signoff`: the blockages are removed before the fillers (commit
-  de8891d; lvs passed on run 123's routed top, trial 126), and the tree
-  step ends each chain on a flop clocked near the port registers' mean
-  (commit 259e9b6). Trial 127, from run 123's placement with both, routed
-  clean and passed the parasitics, slack, clocks, lvs and routing items
-  (port skew 34.3 ps, setup +4.65 ps, hold +11.62 ps). Its whole
-  sign-off passed 27 checks, drc among them, and failed only levels and
-  record, because the trial's clone had no partition sign-off report
-  beside the top (section 6 of the record).
+- The partition `sce_part` (run 035) ends **SIGNOFF PASS**, 28 checks
+  passed, with the figures of run 030. Its `signoff run --release` (on run
+  034, the same commit and figures) ends SIGNOFF PASS, 29 checks.
+- The top `sce_top` ends **SIGNOFF PASS**, 29 checks passed. Setup is
+  +4.65 ps at SS and hold +11.62 ps at FF. The record item is judged
+  against `runs/signoff.csv`. The top's `--release` run has not been run.
 - Own checks: all pass but `check-sram-strip` (two M4 shapes at the
-  pinless west end of an SRAM's pin edge, as in run 030).
+  pinless west end of an SRAM's pin edge, as in run 030). The fix is in
+  the flow since commit 5e6d308 (trial 038) and is not yet in a
+  `make signoff`.
+
+Release 1.0 is commit 1dc5625 with the records of run 129. Its open rows
+are `check-sram-strip` and the top's release run, which was not run.
 
 Every open item is in `signoff/pending` or below with its figure and
 cause. Run 123's two top misses are no longer listed in `signoff/pending`,
@@ -61,11 +51,13 @@ the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
 1.9). Runs 119 to 123 include all three.
 
-Release 1.0 is not marked, since no `make signoff` has signed both levels.
-
 ## Targets and results
 
-Each figure names its run (records in `runs/`, table in `runs/runs.csv`).
+Run 129 signed both levels. Its top figures are setup +4.65 ps, hold
++11.62 ps, power 348.2 mW and IR 2.119% VDD and 2.407% VSS summed at
+1.25 times the workload. Its partition figures equal run 033's below. The
+table below still gives run 123's top figures where run 129's were not yet
+copied in. Each figure names its run (records in `runs/`, table in `runs/runs.csv`).
 All come from the `make signoff` of commit 9c4b9e6 (run 123): the
 partition's from its run 033, the top's and the own checks' from run 123
 itself, where the top did not sign off. Sign-off figures come from
@@ -123,9 +115,9 @@ itself, where the top did not sign off. Sign-off figures come from
 
 ## Open
 
-- The top's port-register skew and n-wells of run 123, fixed in the flow
-  after the run (commits 259e9b6 and de8891d) and tried in trials 126 and
-  127, not yet in `make signoff`; on this machine it takes about 3 h 30 min.
+- The top's `signoff run --release` (about 70 min) has not been run.
+- The partition's new strip ends and ECO hold pass (commit 5e6d308) need
+  a `make signoff` (about 4 h on this machine).
 - `check-sram-strip`: two partition M4 shapes at the pinless west end of
   an SRAM's pin edge (runs 030 and 033). The flow now obstructs the
   strip's pinless ends in the run-time abstract (`PART_SRAM_STRIP_ENDS`,
