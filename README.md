@@ -116,6 +116,8 @@ itself, where the top did not sign off. Sign-off figures come from
 ## Open
 
 - The top's `signoff run --release` (about 70 min) has not been run.
+- `doc/integration.rst` and the table above still give figures of runs
+  119 and 123 in places; run 129's are in `runs/129-make-signoff.rst`.
 - The partition's new strip ends and ECO hold pass (commit 5e6d308) need
   a `make signoff` (about 4 h on this machine).
 - `check-sram-strip`: two partition M4 shapes at the pinless west end of
