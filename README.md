@@ -129,10 +129,14 @@ itself, where the top did not sign off. Sign-off figures come from
   passed on all four SRAMs and sign-off's slack item passed (setup
   +6.50 ps, hold +2.16 ps; `runs/038-part-strip-ends.rst`). Neither change
   is in a `make signoff` yet.
-- The top's tree step put in 5,624 hold buffers in run 123, against 4,750
-  in run 121 and 3,016 in run 119; why was not read. The partitions'
-  input hold requirements in their views moved by -3 ps on average
-  between runs 119 and 121, so they are not the cause.
+- The top's tree step puts in many hold cells: run 129's tree-step
+  database holds 6,373 HB4 delay cells (the repair's log line counts
+  5,623 of them), against 3,016 hold buffers in run 119. Read by query on
+  that database, 5,575 of them lie on paths that end at the scan-in pin of
+  a top flop: the flow's view leaves `scan_en` free so that shift paths get
+  hold repair (`constraints/sce_top.sdc`), and repairs them to its 20 ps
+  hold margin. Sign-off's shift hold is +11.6 ps at FF. Why the
+  count rose after run 119 was not read.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
