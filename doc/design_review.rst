@@ -350,7 +350,7 @@ for any of them.
        four moved registers, and a second trial route undoes every move it
        does not confirm (commit c2d0316). Trial run 028 passed the clocks
        item (26.3 ps).
-     - clocks item at the partition (open until make signoff)
+     - clocks item at the partition (runs 035 and 039)
    * - I15
      - Hold on the partition's control inputs into ``u_io`` met the flow's
        12 ps repair margin at global route and missed at FF once routed,
@@ -360,7 +360,7 @@ for any of them.
      - The flow's SDC takes those inputs 20 ps early at hold (commit
        51e9eda); sign-off's constraints are unchanged. Trial run 029
        met hold at +5.15 ps in a sign-off run of the timing items alone.
-     - slack item at the partition (open)
+     - slack item at the partition (runs 035 and 039)
    * - I16
      - A BUFx2 from placement repair drove one pin over 91 um of wire,
        325.5 ps of slew at SS against 320 ps, after routing (run 027).
@@ -368,15 +368,15 @@ for any of them.
      - The partition ECO gives the driver of each pin over the slew limit
        a faster flavour on the same footprint (commit 896127a); on run
        027's base it left no slew pin.
-     - electrical item at the partition (open until make signoff)
+     - electrical item at the partition (runs 035 and 039)
    * - I17
      - The partition's router left three M4 shapes inside SRAM outlines at
        the west end of their pin edges, in the strip that the run-time
        abstract frees, off every pin (run 027).
      - moderate
-     - None yet: the flow has no blockage that keeps the strip to the pin
-       landings.
-     - ``make check-sram-strip`` (open)
+     - The run-time abstract obstructs the strip again where no landing
+       needs it (commit 5e6d308, I22).
+     - ``make check-sram-strip`` (run 130)
    * - I18
      - The top's M5 supply straps run in VSS/VDD pairs with a 72 nm gap
        and a via stack to every rail; a cell under a pair stands between
@@ -392,7 +392,7 @@ for any of them.
      - major
      - The blockages are removed before the fillers (commit de8891d); lvs
        passed on run 123's routed top (trial 126).
-     - lvs item at the top (open until make signoff)
+     - lvs item at the top (runs 129 and 130)
    * - I20
      - A router called again on the routed top judged the clock tree's
        routed wires by its non-default rules against the rails and read
@@ -413,7 +413,7 @@ for any of them.
        port registers' mean on its flop nearest the mean (commit 259e9b6);
        trial 127 read every end within 23.5 ps at global route, and
        check-scan passed.
-     - clocks item at the top (open until make signoff)
+     - clocks item at the top (runs 129 and 130)
    * - I22
      - A partition net's M4 ran 16 nm inside an SRAM's outline at the
        pinless end of its pin edge, in the strip that the run-time
@@ -425,5 +425,5 @@ for any of them.
        partition ECO gives a slower flavour to data cells on paths with
        under 2 ps of hold; a router ECO of the one net stopped on a pin
        without access point and was not kept (trials 036 to 038).
-     - check-sram-strip and the partition's slack item (trial 038; open
-       until make signoff)
+     - check-sram-strip and the partition's slack item (trial 038, and
+       ``make signoff`` run 130 with its partition run 039)

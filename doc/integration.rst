@@ -158,8 +158,8 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``mbist``   0              0            ``clk`` at 937 ps
 ==========  =============  ===========  ========================================
 
-The chains, as stitched on the placed top of run 117 and flushed there by
-``make check-scan``, are listed below.
+The chains, as stitched on the final top of ``make signoff`` run 130 and
+flushed there by ``make check-scan``, are listed below.
 
 ===========  ========  ===========  =========================================
 chain        clock     flops        contents, from ``scan_in`` to ``scan_out``
@@ -244,23 +244,18 @@ figure is an estimate, because each SRAM is taken at 4 mW.
 ==============  ========  ==========  ==========  ===========================
 level           limit     VDD         VSS         source
 ==============  ========  ==========  ==========  ===========================
-``sce_part``    1.0%      0.692%      0.768%      sign-off's maps, run 027
-``sce_top``     2.0%      1.487%      1.669%      ``make check-ir-top``'s
-                                                  maps (the stand-in), run
-                                                  119
-``sce_top``     2.0%      1.494%      1.675%      sign-off's maps, run 119
-both            3.0%      2.179%      2.437%      ``make check-ir``, run 119,
-                                                  with the stand-in's top
-                                                  maps (2.186% and 2.443%
-                                                  with sign-off's)
+``sce_part``    1.0%      0.689%      0.793%      sign-off's maps, run 130
+                                                  (partition run 039)
+``sce_top``     2.0%      1.452%      1.709%      sign-off's maps, run 130
+both            3.0%      2.141%      2.502%      ``make check-ir``, run 130
 ==============  ========  ==========  ==========  ===========================
 
-At the workload's own power, sign-off reads 0.554% VDD and 0.614% VSS in
-the partition and 1.195% and 1.340% in the top, against 0.8% and 1.6%.
-Sign-off's top IR item feeds each partition at the 2,072 pieces of its
-abstract's supply pins; ``make check-ir-top``, the project's own solver
-with each partition's current spread along its pins, reads 1.190% and
-1.336% and remains as a cross-check.
+At the workload's own power, sign-off reads 0.551% VDD and 0.634% VSS in
+the partition and 1.168% and 1.372% in the top, against 0.8% and 1.6%
+(run 130). Sign-off's top IR item feeds each partition at the pieces of
+its abstract's supply pins; ``make check-ir-top``, the project's own
+solver with each partition's current spread along its pins, reads 1.162%
+and 1.367% and remains as a cross-check.
 
 8.3 IR maps
 -----------
@@ -269,28 +264,28 @@ Each map below is the static drop of one rail at 1.25 times the workload,
 from blue (none) to red (the level's share of the limit), with the feed
 points in white: the partition's seven M6 supply pins, and the top's bump
 feed points along the M9 straps under each pad. The maps were drawn by
-``make check-ir`` in run 119.
+``make check-ir`` in run 130.
 
 =========================================  =========================================
 map                                        worst drop at 1.25 times the workload
 =========================================  =========================================
-.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 0.692% (4.85 mV) at
+.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 0.689% (4.82 mV) at
                                            (40.88, 49.14) um, the M1 rail under
                                            ``u_bank_a_lo_sram_clock_buffer``; fed
                                            at the 7 M6 supply pins
-.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.768% (5.38 mV) at
+.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.793% (5.55 mV) at
                                            (40.88, 48.87) um, under the same
                                            buffer; fed at the 7 M6 supply pins
-.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.487% (10.41 mV) at
-                                           (354.40, 7.02) um, under
-                                           ``clkbuf_leaf_78_clk_regs`` in the
+.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.452% (10.17 mV) at
+                                           (355.54, 7.56) um, under
+                                           ``clkbuf_leaf_77_clk_regs`` in the
                                            spine's south rows; fed at 810 points
-                                           under the 90 VDD bumps (stand-in's map)
-.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.669% (11.69 mV) at
-                                           (363.91, 5.13) um, under
-                                           ``clkbuf_leaf_24_u_axi_master/read_data_clock``;
+                                           under the 90 VDD bumps
+.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.709% (11.96 mV) at
+                                           (355.00, 14.85) um, under
+                                           ``clkbuf_2_2__f_u_axi_master/read_data_clock``;
                                            fed at 630 points under the 70 VSS
-                                           bumps (stand-in's map)
+                                           bumps
 =========================================  =========================================
 
 The straps and vias added for hot spots are listed below. None of them
@@ -321,7 +316,7 @@ top        M8 straps of 1.6 um across the die along the   the spine's AXI
            above                                          (1.503% VDD in
                                                           run 116, 1.50% VSS
                                                           in run 118)
-top        in all, 165 straps and 7,581 via arrays        (run 119's ECO
+top        in all, 165 straps and 7,581 via arrays        (run 130's ECO
                                                           log)
 =========  =============================================  ==================
 
@@ -333,12 +328,12 @@ outputs and own checks that ``make signoff`` leaves in ``build/``, and
 writes them to ``build/handoff/``. It stops with a list of every missing
 input and writes nothing in that case. None of the views is kept in the
 repository. The files are listed below with their sizes from the hand-off
-that ``make signoff`` run 119 wrote in a clean clone (runs 027 and 119).
+that ``make signoff`` run 130 wrote in a clean clone (partition run 039).
 
 ====================================  ========  ===========================================
 file                                  size      contents
 ====================================  ========  ===========================================
-``gds/sce_top.gds``                   128 MB    top layout with the partition layout
+``gds/sce_top.gds``                   127 MB    top layout with the partition layout
                                                 merged, eight placements of ``sce_part``
 ``gds/sce_part.gds``                  64 MB     partition layout. The SRAM cells are
                                                 empty in both, since the PDK has no
@@ -355,13 +350,13 @@ file                                  size      contents
                                                 sign-off reads them
 ``netlist/sce_top.v``                 6.6 MB    final top netlist, partitions as
                                                 ``sce_part`` instances
-``netlist/sce_part.v``                6.8 MB    final partition netlist
+``netlist/sce_part.v``                6.7 MB    final partition netlist
 ``spef/LEVEL_CORNER.spef``            75 to     sign-off's extraction of each level at
-                                      77 MB     ``SS``, ``TT`` and ``FF``
+                                      76 MB     ``SS``, ``TT`` and ``FF``
 ``sdc/LEVEL_MODE_CORNER.sdc``         0.3 to    the constraints that sign-off timed in
                                       0.6 MB    each mode and corner
 ``timing/LEVEL_MODE_CORNER_setup``    18 to     sign-off's worst setup and hold paths
-``.rpt``, ``_hold.rpt``               73 kB
+``.rpt``, ``_hold.rpt``               71 kB
 ``signoff/LEVEL_report.json``         0.1 MB    sign-off's verdict and figures
 ``ir/LEVEL_RAIL.png``                 21 to     static drop of each rail at 1.25 times
                                       32 kB     the workload, with the feed points
@@ -383,25 +378,31 @@ register of the port delays. The top's timing models are written from its
 final database with the flow's single extraction and no driving cells, so
 the chip applies its own.
 
-The worst slack of each mode is listed below (runs 027 and 119). Setup is
-taken at SS and hold at the worst of SS, TT and FF.
+The worst slack of each mode is listed below (run 130, partition run
+039). Setup is taken at SS and hold at the worst of SS, TT and FF.
 
 ============  ======  =============  ==============
 level         mode    setup          hold
 ============  ======  =============  ==============
-``sce_part``  func    +17.4 ps       -6.2 ps (FF)
-``sce_part``  shift   +9,080.4 ps    -6.2 ps (FF)
-``sce_part``  mbist   +17.4 ps       -6.2 ps (FF)
-``sce_top``   func    +5.9 ps        +6.2 ps (FF)
-``sce_top``   shift   +142.9 ps      +6.2 ps (FF)
-``sce_top``   mbist   +5.9 ps        +6.2 ps (FF)
+``sce_part``  func    +6.5 ps        +2.2 ps (FF)
+``sce_part``  shift   +9,069.5 ps    +2.2 ps (FF)
+``sce_part``  mbist   +6.5 ps        +2.2 ps (FF)
+``sce_top``   func    +7.2 ps        +12.2 ps (FF)
+``sce_top``   shift   +134.4 ps      +12.2 ps (FF)
+``sce_top``   mbist   +7.2 ps        +12.2 ps (FF)
 ============  ======  =============  ==============
+
+Flat timing of the top with its eight partitions (``make check-flat``)
+passes setup in every mode (+2.0 ps at the slow corner) but misses hold
+at the fast corner by 0.2 ps on one path, from the top's
+``g_row[1].u_row_station/st_credit[0]`` into partition 1's
+``st_credit`` input (``signoff/pending``). The chip's own timing across
+the levels should check this path.
 
 The MBIST and TAP tests pass from every start, and on the final netlists
 of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
-(``MBIST_FAIL`` 0x00008000) and passes without them (run 119). The design
-is not signed off (README): the partition misses hold at FF on three
-control inputs, and its open items stand in ``signoff/pending``.
+(``MBIST_FAIL`` 0x00008000) and passes without them (run 130). Both
+levels end SIGNOFF PASS in run 130 (README).
 
 Each input folder can be named on the command line. The variables and their
 defaults are listed below.
@@ -420,8 +421,8 @@ variable                default
 ``HANDOFF_CHECKS``      ``build/checks``
 ======================  ===================================================
 
-In run 119, with ``TOP_CORES=8``, the collection took under a minute and
-wrote 90 files and their checksums, 643 MB in all.
+In run 130, with ``TOP_CORES=8``, the collection took under a minute and
+wrote 91 files with their checksums, 640 MB in all.
 
 10 SRAM abstract and keep-out
 =============================
@@ -446,13 +447,24 @@ M4 supply bars         from 48 nm off the pin     from 96 nm off the pin
                                                   a pin, the other 20 as
                                                   kit
 signal pins            267, 24 by 24 nm on M4     unchanged
+M4 obstruction in the  (whole macro)              obstructed again in four
+strip, where no                                   pieces, 96 nm deep: y
+landing needs it                                  36.780 to 39.084, 75.948
+                                                  to 78.252 and 80.556 to
+                                                  82.860 um, and 83.724 um
+                                                  to the end of the edge
 =====================  =========================  ==========================
 
 The 96 nm are the 24 nm pin depth and the 72 nm that M4 asks between a
 wide shape and the 46 by 24 nm enclosure of a landing. The partition's
 router may therefore use a 96 nm strip along each pin edge, inside the
-macro's outline. The kit's macro has no layout, and the abstract is its
-only description.
+macro's outline, but only within 132 nm of a pin along the edge: a
+landing's M4 may reach 60 nm past its pin (the minimum area at 24 nm
+width), and 72 nm of spacing lie beyond that. Where a gap between pins or
+the end of the edge is longer, the copy obstructs the strip again
+(``PART_SRAM_STRIP_ENDS``, default 1), so that no foreign wire runs along
+the pin track there. The kit's macro has no layout, and the abstract is
+its only description.
 
 A real memory that replaces ``fakeram_256x128`` must keep that strip as a
 keep-out. Within 96 nm of its pin edge, over the whole 84 um edge, it may
@@ -466,7 +478,8 @@ must be routed again with it.
 ``make check-sram-strip`` holds the routed partition to this. On the
 layers that the kit's abstract obstructs, no partition shape may lie inside
 an SRAM's outline except a landing on that SRAM's own pins. Its result on
-the final partition of run 030 (``make signoff`` run 121) is listed below.
+the final partition of ``make signoff`` run 130 (partition run 039) is
+listed below.
 
 ==============================  =========================================
 item                            result
@@ -474,18 +487,14 @@ item                            result
 signal landings                 267 VIA45 landings on each SRAM, one on
                                 each pin, at most 11 nm past the pin
 supply landings                 438 on each SRAM, within the supply bars
-other shapes on M1 to M4        2, so the check fails: an M4 wire and a
-                                VIA45 of ``u_bank_a_hi/sram_address[5]``
-                                inside ``u_bank_a_lo/u_sram``, at x
-                                40.008 to 40.115 um, y 51.32 um, at the
-                                west end of the SRAM's pin edge beyond its
-                                last pin, inside the 96 nm strip
-                                (``signoff/pending``); run 027 had three
-                                such shapes at the same ends
+other shapes on M1 to M4        none on any of the four SRAMs, so the
+                                check passes
 ==============================  =========================================
 
-A real memory with the kit's obstruction would conflict with these two
-shapes, so the partition must keep them out before such a memory is used.
+Before the strip was obstructed again (runs 027 to 035), the router ran
+one net's M4 16 nm inside an SRAM's outline at the end of its pin edge,
+beyond the last pin; a real memory with the kit's obstruction would have
+conflicted with it.
 
 At the top, sign-off's DRC reads the empty SRAM cells inside the
 partition's GDS. The partition's grid therefore puts its own M4 enclosure
