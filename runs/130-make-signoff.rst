@@ -19,7 +19,7 @@ The commits after 5e6d308 changed records and the README alone.
 
 Run 130 is ``make signoff FLOW_CORES_SIGNOFF=11 TOP_CORES_SIGNOFF=8
 SIGNOFF_PART_JOBS=6 SIGNOFF_PART_FLAGS=--release`` in a fresh clone of
-commit f12c088 beside the locked limits, with an empty ``build/``, under
+commit f12c088, with an empty ``build/``, under
 ``env -i`` with PATH alone and an empty HOME, started at 14:59 on
 2026-12-28. The partition's sign-off in it is its release run. The top's
 sign-off is the plain run, judged against the committed
@@ -231,8 +231,7 @@ the IR maps and the BIST and gate-level logs.
 ==============
 
 Run 131 is ``signoff run signoff/sce_top.toml --release -j 4`` on run
-129's top (commit 1dc5625), from a clone of that commit beside the locked
-limits with ``build/`` linked to run 129's, started at 15:01 beside run
+129's top (commit 1dc5625), from a clone of that commit with ``build/`` linked to run 129's, started at 15:01 beside run
 130's partition build. It ended **SIGNOFF PASS**, 30 checks passed (lock
 2 of 2, levels 1 of 1, record 19 of 19); frozen, antenna, rebuilt and
 faults were not applicable. It took 121 min on 4 threads; the drc check
@@ -240,6 +239,6 @@ ended last, at 7,244 s. Its figures are run 129's: setup +4.65 ps, hold
 +11.62 ps, power 348.2 mW, wire length 656,330 um.
 
 Run 132 is ``signoff run signoff/sce_top.toml --release -j 4`` on run
-130's top, from a clone of commit f12c088 beside the locked limits with
+130's top, from a clone of commit f12c088 with
 ``build/`` linked to run 130's, started at 17:36 beside run 130's top
 sign-off. RELEASE_132

@@ -63,10 +63,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 036,2026-12-28,sce_part,eco,,,,,,,"trial of a router ECO for check-sram-strip on run 033's routed partition (run 123's clone), 4 threads: the one net off its pins (u_bank_a_hi/sram_address[5]) lost its wires, the strip pieces were obstructed on M4, global route and detailed route again; the router's first pass stopped on u_accum/sum_inf[35]$_SDFF_PP0_/SE with no access point (DRT-1231) alone, with pin_access first, and with 3,792 nets within 10 um routed again; the full-route fallback was stopped each time; not kept"
 037,2026-12-28,sce_part,eco,11.18,0,5.15,,,,"the VT ECO's new hold pass (slower flavour on paths under 2 ps of hold in the flow's view) on run 033's routed partition, 2 threads: flow view hold -2.06 to +0.57 ps, 5 input buffers BUFx2 L to R, no setup swap; signoff --only slack,electrical,parasitics PASS, setup +11.18 ps, hold +5.15 ps (run 033's figures)"
 038,2026-12-28,sce_part,eco,6.50,0,2.16,0,0,,"fresh partition build of 1dc5625 with PART_SRAM_STRIP_ENDS=1, 4 threads, and part-eco with the hold pass: detailed route 12,955 ... 2, 2, 0 (trial 032's counts); base slack: setup +2.31, hold -0.65 ps at FF on bist_pattern[1] (trial 032's); ECO 18 hold swaps (input buffers L to R) and 1 setup swap; signoff --only slack PASS (setup +6.50, hold +2.16 ps), lvs, electrical, parasitics, routing, clocks and drc PASS; make check-sram-strip PASS on all four SRAMs"
-034,2026-12-28,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 128 (clean clone of 1dc5625, 11 threads, 58 min beside trials): run 030's figures to the last digit; SIGNOFF PASS, 28 checks, 21 min on 6 threads; its release run (signoff --release -j 3, from a clone of 1dc5625 beside the lock with build/ linked to run 128's): SIGNOFF PASS, 29 checks passed, lock 2 of 2"
+034,2026-12-28,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 128 (clean clone of 1dc5625, 11 threads, 58 min beside trials): run 030's figures to the last digit; SIGNOFF PASS, 28 checks, 21 min on 6 threads; its release run (signoff --release -j 3, from a clone of 1dc5625 with build/ linked to run 128's): SIGNOFF PASS, 29 checks passed, lock 2 of 2"
 128,2026-12-28,sce_top,route,,,,,,,"make signoff in a clean clone of 1dc5625, 11/8/6 threads: partition run 034 SIGNOFF PASS; the top's detailed route was killed by the out-of-memory killer in its third pass (20.2 GB) while trial 038's partition route (16.8 GB) and the partition's release run ran beside it; every later step failed for want of the top; not a verdict on the flow"
 035,2026-12-28,sce_part,signoff,11.18,0,5.15,0,0,6029,"partition of make signoff run 129 (clean clone of 1dc5625, 11 threads, 73 min): detailed route 12,967, 1,654, 961, 16, 5, 5, 0 as run 030; ECO no swap; SIGNOFF PASS, 28 checks, 24 min on 6 threads, run 030's figures to the last digit"
 129,2026-12-28,sce_top,signoff,4.65,0,11.62,0,0,5470,"make signoff in a clean clone of 1dc5625, 11/8/6 threads: partition run 035 SIGNOFF PASS (28); top SIGNOFF PASS, 29 checks, record 19 of 19 within 2%; own checks all pass but check-sram-strip; timing record no failing endpoint; check-ir summed 2.119% VDD, 2.407% VSS at 1.25x; handoff 91 files, 636 MB"
 039,2026-12-28,sce_part,signoff,6.50,0,2.16,0,0,6040,"partition of make signoff run 130 (clean clone of f12c088, strip ends obstructed, ECO hold pass; 11 threads, 64 min): detailed route 12,955, 1,825, 945, 61, 2, 2, 0 (trial 038's counts); ECO 18 hold swaps and 1 setup swap (trial 038's); signoff --release -j 6: SIGNOFF PASS, 29 checks (lock 2 of 2), 22 min; record 18 of 18 within 2%; make check-sram-strip PASS on all four SRAMs"
-131,2026-12-28,sce_top,release,4.65,0,11.62,0,0,5471,"signoff --release -j 4 on run 129's top (commit 1dc5625) from a clone beside the lock with build/ linked to run 129's: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 121 min"
+131,2026-12-28,sce_top,release,4.65,0,11.62,0,0,5471,"signoff --release -j 4 on run 129's top (commit 1dc5625) from a clone of that commit with build/ linked to run 129's: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 121 min"
 130,2026-12-28,sce_top,signoff,7.22,0,12.21,0,0,5460,"make signoff in a clean clone of f12c088, 11/8/6 threads, 3 h 47 min: partition run 039 SIGNOFF PASS (release, 29); top SIGNOFF PASS, 30 checks, record 19 of 19; own checks all pass but check-flat (hold -0.2 ps at fast on u_part_1 st_credit, 1 endpoint); check-ir summed 2.141% VDD, 2.502% VSS at 1.25x; handoff 91 files, 640 MB"

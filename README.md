@@ -14,32 +14,26 @@ moves one 512-bit beat a cycle. The specification is `doc/spec.rst`, the
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 123 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 130 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
-Both levels are **signed off** by one `make signoff`, run 129, in a clean
-clone of commit 1dc5625 with an empty `build/` and an empty HOME
-(`runs/129-make-signoff.rst`):
+Both levels are **signed off** by one `make signoff`, run 130, in a clean
+clone of commit f12c088 with an empty `build/` and an empty HOME
+(`runs/130-make-signoff.rst`):
 
-- The partition `sce_part` (run 035) ends **SIGNOFF PASS**, 28 checks
-  passed, with the figures of run 030. Its `signoff run --release` (on run
-  034, the same commit and figures) ends SIGNOFF PASS, 29 checks.
-- The top `sce_top` ends **SIGNOFF PASS**, 29 checks passed. Setup is
-  +4.65 ps at SS and hold +11.62 ps at FF. The record item is judged
-  against `runs/signoff.csv`. The top's `--release` run has not been run.
-- Own checks: all pass but `check-sram-strip` (two M4 shapes at the
-  pinless west end of an SRAM's pin edge, as in run 030). The fix is in
-  the flow since commit 5e6d308 (trial 038) and is not yet in a
-  `make signoff`.
+- The partition `sce_part` (run 039) ends **SIGNOFF PASS** in its
+  `signoff run --release`, 29 checks passed, lock among them.
+- The top `sce_top` ends **SIGNOFF PASS**, 30 checks passed, with setup
+  +7.22 ps at SS and hold +12.21 ps at FF; its record item is judged
+  against `runs/signoff.csv`. RELEASE_TOP
+- Own checks: all pass but `check-flat`, the flat timing of the top with
+  its eight partitions, which misses hold by 0.2 ps at the fast corner on
+  one path into partition 1's `st_credit` input (`signoff/pending`).
+  `check-sram-strip` passes on all four SRAMs.
 
-Release 1.0 is commit 1dc5625 with the records of run 129. Its open rows
-are `check-sram-strip` and the top's release run, which was not run.
-
-Every open item is in `signoff/pending` or below with its figure and
-cause. Run 123's two top misses are no longer listed in `signoff/pending`,
-since both fixes are in the flow and a row under which nothing fails fails
-its item; the next `make signoff` judges them.
+Release 1.0 is commit f12c088 with the records of run 130. Its open row is
+`check-flat`.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -49,64 +43,61 @@ setup at the top in run 113, proved by `make formal`), and the
 multiplier written without self-instantiating modules (commit 6b82a2d,
 the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). Runs 119 to 123 include all three.
+1.9). Run 130 includes all three.
 
 ## Targets and results
 
-Run 129 signed both levels. Its top figures are setup +4.65 ps, hold
-+11.62 ps, power 348.2 mW and IR 2.119% VDD and 2.407% VSS summed at
-1.25 times the workload. Its partition figures equal run 033's below. The
-table below still gives run 123's top figures where run 129's were not yet
-copied in. Each figure names its run (records in `runs/`, table in `runs/runs.csv`).
-All come from the `make signoff` of commit 9c4b9e6 (run 123): the
-partition's from its run 033, the top's and the own checks' from run 123
-itself, where the top did not sign off. Sign-off figures come from
-`signoff run` with extracted parasitics at SS, TT and FF and 5% OCV.
+Every figure comes from `make signoff` run 130 of commit f12c088: the
+partition's from its run 039, the top's and the own checks' from run 130
+itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
+come from `signoff run` with extracted parasitics at SS, TT and FF and 5%
+OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +11.18 ps; top +6.74 ps in func and mbist, +131.7 ps in shift | 033, 123 |
-| hold at FF, TT and SS | slack >= 0 | partition +5.15 ps (FF), +15.30 ps (TT), +21.81 ps (SS); top +6.74 ps (FF), +24.6 ps (TT), +23.4 ps (SS) | 033, 123 |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 25.4 ps; **top 51.6 ps, missed** (2 scan-chain ends) | 033, 123 |
-| clock-pin slew at TT | at most 60 ps | partition 24.3 ps; top 34.9 ps | 033, 123 |
-| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels | 033, 123 |
-| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 | 033, 123 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% lines and branches at the partition; partition 29 of 30 and 16 of 20 mutants caught | 033, 123 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) | 033 |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 25,653 at sign-off's count, 38,153 placed | 123 |
-| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met | 033, 123 |
-| SLVT share | at most 32% of cells | partition 19.71%, top 20.83% | `make check-vt`, 123 |
-| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops (0.4% over the mean), one lockup latch, all flushed | `make check-scan`, 123 |
-| power at the workload | (for IR) | partition 42.30 mW, top 348.2 mW with its partitions | 033, 123 |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.547% VDD, 0.608% VSS; top 1.13% VDD, 1.340% VSS (sign-off, on the abstract's supply pieces) | 033, 123 |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.087% VDD, 2.430% VSS, with the top figures of `make check-ir-top` (estimates: SRAM power taken as 4 mW a macro) | `make check-ir`, 123 |
-| LVS | pass | partition pass; **top failed on n-wells** (1,519 with no tap) | 033, 123 |
-| DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels | 033, 123 |
-| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes | `make check-gls`, `make check-bist`, 123 |
-| flat timing across both levels | slack >= 0 | setup +4 ps (slow), hold +2 ps (fast), all six modes and corners pass | `make check-flat`, 123 |
+| target | specification | measured (run 130) |
+|---|---|---|
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.50 ps; top +7.22 ps in func and mbist, +134.39 ps in shift |
+| hold at FF, TT and SS | slack >= 0 | partition +2.16 ps (FF), +16.93 ps (TT), +23.81 ps (SS); top +12.21 ps (FF), +23.91 ps (TT), +42.19 ps (SS) |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 21.9 ps; top 25.5 ps |
+| clock-pin slew at TT | at most 60 ps | partition 27.8 ps; top 22.6 ps |
+| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels |
+| round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 28 of 30 and 15 of 20 (release: the bench alone), top 28 of 30 and 16 of 20 |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 25,653 at sign-off's count, 38,135 placed |
+| outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met |
+| SLVT share | at most 32% of cells | partition 19.69%, top 20.82% (`make check-vt`) |
+| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
+| power at the workload | (for IR) | partition 42.32 mW, top 348.4 mW with its partitions |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.551% VDD, 0.634% VSS; top 1.168% VDD, 1.372% VSS |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.141% VDD, 2.502% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
+| LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
+| SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
+| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
+| flat timing across both levels | slack >= 0 | setup +2.0 ps (slow); **hold -0.2 ps (fast), 1 endpoint, missed**; +19.0 ps (slow) (`make check-flat`) |
 
 ## Closed
 
-- The top routes clean: a placement blockage under each M5 strap pair
-  keeps cells from between two via stacks 72 nm apart, where run 121's
-  port buffer kept two violations (commit 9c4b9e6, run 123: 8 passes).
-- The top's DRC step, if the router leaves violations, clears the clock
-  tree's non-default rules on the nets it does not route again, which a
-  second router call otherwise flags against the rails (commit c2a752c;
-  on run 122's top it moved the boxed-in buffer and routed clean in 9
-  passes, trial 125).
-- The partition signs off in `make signoff` (runs 030 and 033): bounded
-  port-skew moves in the tree step (commit c2d0316), a slew repair in the
-  partition ECO (commit 896127a) and a flow-only hold margin of 20 ps on
-  the control inputs (commit 51e9eda).
-- Flat timing reads the top's port budgets as sign-off does (commit
-  2fc9d7f) and passes on run 123.
+- Both levels sign off from one `make signoff` (run 130), the partition
+  in its release run.
+- The partition keeps its wiring out of the SRAM pin-edge strip: the
+  run-time abstract obstructs the strip again where no landing needs it,
+  and the partition ECO gives a slower flavour to data cells on paths
+  with under 2 ps of hold, which mends the hold miss that this option
+  left at route (commit 5e6d308).
+- The top routes clean, with a placement blockage under each M5 strap
+  pair (commit 9c4b9e6) and its fillers placed after the blockages are
+  removed (commit de8891d), and its DRC step clears the clock tree's
+  non-default rules on nets it does not route again (commit c2a752c).
+- The partition's port skew, slew and control-input hold are met in the
+  flow (commits c2d0316, 896127a, 51e9eda); the scan chains end on port
+  registers near the mean clock arrival (commit 259e9b6).
 - The top's equivalence and RTL comparison prove every point, with the
-  scan chains on the RTL's partition pins and balanced within 0.4% of their
-  mean, and every register name kept (commits 6dde806 and 0c633b7).
-- The top's drc passes with the SRAM grid's vias given legal M4 enclosures
-  (commit 3b03d9c), and its IR item passes on the abstract's supply pieces
-  (commit cb08c72); no `tool:` row is left.
+  scan chains on the RTL's partition pins and balanced within 0.4% of
+  their mean, and every register name kept (commits 6dde806 and
+  0c633b7).
+- The top's drc passes with the SRAM grid's vias given legal M4
+  enclosures (commit 3b03d9c), and its IR item passes on the abstract's
+  supply pieces (commit cb08c72); no `tool:` row is left.
 - The partition's IR is met without slowing any clock buffer (commit
   2a60622), and the SRAM clock taps put no hold cell on an SRAM input
   (commit 92e3b89).
@@ -115,28 +106,24 @@ itself, where the top did not sign off. Sign-off figures come from
 
 ## Open
 
-- The top's `signoff run --release` (about 70 min) has not been run.
-- `doc/integration.rst` and the table above still give figures of runs
-  119 and 123 in places; run 129's are in `runs/129-make-signoff.rst`.
-- The partition's new strip ends and ECO hold pass (commit 5e6d308) need
-  a `make signoff` (about 4 h on this machine).
-- `check-sram-strip`: two partition M4 shapes at the pinless west end of
-  an SRAM's pin edge (runs 030 and 033). The flow now obstructs the
-  strip's pinless ends in the run-time abstract (`PART_SRAM_STRIP_ENDS`,
-  default 1), and the partition ECO gives a slower flavour to cells on
-  paths with under 2 ps of hold, which mends the 0.65 ps hold miss that
-  route left on `bist_pattern[1]`. In trial 038 (4 threads) the check
-  passed on all four SRAMs and sign-off's slack item passed (setup
-  +6.50 ps, hold +2.16 ps; `runs/038-part-strip-ends.rst`). Neither change
-  is in a `make signoff` yet.
-- The top's tree step puts in many hold cells: run 129's tree-step
-  database holds 6,373 HB4 delay cells (the repair's log line counts
-  5,623 of them), against 3,016 hold buffers in run 119. Read by query on
-  that database, 5,575 of them lie on paths that end at the scan-in pin of
-  a top flop: the flow's view leaves `scan_en` free so that shift paths get
-  hold repair (`constraints/sce_top.sdc`), and repairs them to its 20 ps
-  hold margin. Sign-off's shift hold is +11.6 ps at FF. Why the
-  count rose after run 119 was not read.
+- `check-flat`: hold at the fast corner is -0.2 ps on one path, the top's
+  `g_row[1].u_row_station/st_credit[0]` into partition 1's `st_credit`
+  input and its register `u_io/st_credit_q` (run 130; +2.0 ps in run
+  129). Sign-off passes hold at both levels; the top reads this input
+  through the partition's fast timing view, where its worst hold is
+  +12.21 ps, so flat timing reads this path at least 12.4 ps lower. Why
+  the view and flat timing differ here was not read. The partition ECO
+  had already given the path's input buffer its slowest flavour.
+- The top's tree step puts in many hold cells: 6,649 in run 130 (5,623 in
+  run 129, 3,016 in run 119). Read by query on run 130's tree-step
+  database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
+  the scan-in pin of a top flop: the flow's view leaves `scan_en` free so
+  that shift paths get hold repair (`constraints/sce_top.sdc`), and
+  repairs them to its 20 ps hold margin. Sign-off's shift hold is
+  +12.2 ps at FF. Some of these cells also sit on functional paths: the
+  routed top's worst setup before its ECO was -53.18 ps, through a hold
+  cell on `u_dist/row_load_data[322]`, which the ECO mends with faster
+  flavours. Why the count rose after run 119 was not read.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
@@ -184,8 +171,9 @@ top build; after that commit only records and the README changed. With a PATH th
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). Run 123 took 3 h 30 min with 11, 8 and 6 threads on
-this machine's 15 cores. A level whose figures have moved since
+`SIGNOFF_PART_JOBS`). Run 130 took 3 h 47 min with 11, 8 and 6 threads on
+this machine's 15 cores, with `SIGNOFF_PART_FLAGS=--release` so that the
+partition's sign-off was its release run. A level whose figures have moved since
 `runs/signoff.csv` was written is run with `SIGNOFF_PART_FLAGS=--record`
 or `SIGNOFF_TOP_FLAGS=--record`; the record item is then not applicable
 and the file it writes is committed. `build/` holds every result and is not part of
