@@ -164,11 +164,38 @@ partition the hold cell ``hold6709`` (42.4 ps), the input buffer
 ``u_io/st_credit_q`` (clock at 384.9 ps, 8 ps of hold uncertainty, 5.6 ps
 hold time): data at 398.4 ps against 398.5 ps required, slack -0.2 ps.
 The next path has +1.8 ps. The partition ECO's hold pass had already
-given ``input291`` its slowest flavour (L to R); the top's sign-off and
-flow views read this input through the partition's fast timing view, in
-which the top's worst hold is +12.21 ps. Run 129 read this check at
-+2.0 ps. Why the partition's view and flat timing differ by 12 ps or
-more here was not read; the miss is listed in ``signoff/pending``.
+given ``input291`` its slowest flavour (L to R). Run 129 read this check
+at +2.0 ps.
+
+The top's sign-off reads the same path at +24.5 ps through the
+partition's fast timing view (a report through ``u_part_1/st_credit``
+with sign-off's FF inputs): data at the pin at 318.6 ps, the partition's
+``clk`` pin at 154.0 ps, 8 ps of uncertainty and the view's hold
+constraint of 132.1 ps. A copy of the flat check's script with one more
+report, the path with its clock expanded (``-format
+full_clock_expanded``), shows where the two part:
+
+.. code-block:: text
+
+   41.0   11.6   25.9  118.4 ^ clkbuf_leaf_0_clk/Y (BUFx12_ASAP7_75t_L)
+    4.3   12.4   69.5  187.9 ^ u_part_1/delaybuf_11_clk/Y (BUFx12_ASAP7_75t_L)
+    4.7    7.7   18.2  206.0 ^ u_part_1/delaybuf_12_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+   13.7   14.0   41.7  383.8 ^ u_part_1/clkbuf_leaf_15_clk_regs/Y (BUFx12_ASAP7_75t_L)
+          14.3    1.2  384.9 ^ u_part_1/u_io/st_credit_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The top's leaf buffer ``clkbuf_leaf_0_clk`` drives 41 fF, with 35.6 ps
+of wire delay to partition 1's ``clk`` pin (154.0 ps) in the top's view;
+from the pin to the output of the partition's first clock buffer takes
+33.9 ps, where the buffers after it take 17 to 20 ps, and the register's
+clock arrives 230.9 ps after the pin's time. The view's hold constraint
+implies 207 ps: its constraints and its clock-tree delay are scalars, the
+same for any slew of the clock at the pin. The likely cause of the miss
+is the slow clock edge that the long wire delivers to this partition,
+which the view cannot see; the slew at the pin itself was not
+reported. A fix belongs in the top's tree step (a leaf buffer beside each
+partition's clock pin) or in a view indexed by the clock's slew; neither
+is in the flow yet, and the miss is listed in ``signoff/pending``.
 
 ``make check-bist`` on both final netlists, and ``make check-gls``:
 

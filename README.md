@@ -109,11 +109,17 @@ OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 - `check-flat`: hold at the fast corner is -0.2 ps on one path, the top's
   `g_row[1].u_row_station/st_credit[0]` into partition 1's `st_credit`
   input and its register `u_io/st_credit_q` (run 130; +2.0 ps in run
-  129). Sign-off passes hold at both levels; the top reads this input
-  through the partition's fast timing view, where its worst hold is
-  +12.21 ps, so flat timing reads this path at least 12.4 ps lower. Why
-  the view and flat timing differ here was not read. The partition ECO
-  had already given the path's input buffer its slowest flavour.
+  129). Sign-off passes hold at both levels and reads this path at
+  +24.5 ps through the partition's fast timing view. A flat report with
+  the clock expanded shows the top driving `u_part_1/clk` over a long
+  wire (35.6 ps of wire delay to the pin), 33.9 ps from the pin to the
+  output of the partition's first clock buffer where the buffers after it
+  take 17 to 20 ps, and the register's clock 24 ps later than the view
+  implies. The view's hold constraints and clock-tree delay are scalars,
+  the same for any clock slew at the pin, so the slow edge at the pin is
+  the likely cause; the slew at the pin itself was not reported. The fix belongs in the top's tree step (a leaf buffer beside
+  each partition's clock pin) or in a view indexed by the clock's slew;
+  neither is in the flow yet.
 - The top's tree step puts in many hold cells: 6,649 in run 130 (5,623 in
   run 129, 3,016 in run 119). Read by query on run 130's tree-step
   database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
