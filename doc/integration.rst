@@ -396,8 +396,14 @@ Flat timing of the top with its eight partitions (``make check-flat``)
 passes setup in every mode (+2.0 ps at the slow corner) but misses hold
 at the fast corner by 0.2 ps on one path, from the top's
 ``g_row[1].u_row_station/st_credit[0]`` into partition 1's
-``st_credit`` input (``signoff/pending``). The chip's own timing across
-the levels should check this path.
+``st_credit`` input (``signoff/pending``). There the top's leaf buffer
+reaches the partition's ``clk`` pin over 35.6 ps of wire, and the
+partition's tree runs 24 ps later than its fast view implies. The
+partition's views give hold and setup constraints and clock-tree delays
+as scalars, the same for any slew of the clock at ``clk``, so they hold
+only for a clock edge at the pin about as fast as the views assume; the
+chip's own timing across the levels should check this path and any
+partition clock pin reached over a long wire.
 
 The MBIST and TAP tests pass from every start, and on the final netlists
 of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
