@@ -401,7 +401,7 @@ reaches the partition's ``clk`` pin over 35.6 ps of wire, and the
 partition's tree runs 24 ps later than its fast view implies. The
 partition's views give hold and setup constraints and clock-tree delays
 as scalars, the same for any slew of the clock at ``clk``, so they hold
-only for a clock edge at the pin about as fast as the views assume; the
+only for a clock edge at the pin like the one they were written with; the
 chip's own timing across the levels should check this path and any
 partition clock pin reached over a long wire.
 
