@@ -268,4 +268,10 @@ ended last, at 7,244 s. Its figures are run 129's: setup +4.65 ps, hold
 Run 132 is ``signoff run signoff/sce_top.toml --release -j 4`` on run
 130's top, from a clone of commit f12c088 with
 ``build/`` linked to run 130's, started at 17:36 beside run 130's top
-sign-off. RELEASE_132
+sign-off. It ended **SIGNOFF PASS**, 30 checks passed (lock 2 of 2,
+levels 1 of 1, record 19 of 19); frozen, antenna, rebuilt and faults
+were not applicable. It took 106 min on 4 threads, ending at 19:23, and
+its figures are run 130's.
+
+Both levels of run 130 have therefore passed their release runs: the
+partition in run 130 itself (run 039) and the top in run 132.

@@ -70,3 +70,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 039,2026-12-28,sce_part,signoff,6.50,0,2.16,0,0,6040,"partition of make signoff run 130 (clean clone of f12c088, strip ends obstructed, ECO hold pass; 11 threads, 64 min): detailed route 12,955, 1,825, 945, 61, 2, 2, 0 (trial 038's counts); ECO 18 hold swaps and 1 setup swap (trial 038's); signoff --release -j 6: SIGNOFF PASS, 29 checks (lock 2 of 2), 22 min; record 18 of 18 within 2%; make check-sram-strip PASS on all four SRAMs"
 131,2026-12-28,sce_top,release,4.65,0,11.62,0,0,5471,"signoff --release -j 4 on run 129's top (commit 1dc5625) from a clone of that commit with build/ linked to run 129's: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 121 min"
 130,2026-12-28,sce_top,signoff,7.22,0,12.21,0,0,5460,"make signoff in a clean clone of f12c088, 11/8/6 threads, 3 h 47 min: partition run 039 SIGNOFF PASS (release, 29); top SIGNOFF PASS, 30 checks, record 19 of 19; own checks all pass but check-flat (hold -0.2 ps at fast on u_part_1 st_credit, 1 endpoint); check-ir summed 2.141% VDD, 2.502% VSS at 1.25x; handoff 91 files, 640 MB"
+132,2026-12-28,sce_top,release,7.22,0,12.21,0,0,5460,"signoff --release -j 4 on run 130's top (commit f12c088) from a clone of that commit with build/ linked to run 130's, beside run 130's top sign-off: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 106 min"

@@ -26,13 +26,15 @@ clone of commit f12c088 with an empty `build/` and an empty HOME
   `signoff run --release`, 29 checks passed, lock among them.
 - The top `sce_top` ends **SIGNOFF PASS**, 30 checks passed, with setup
   +7.22 ps at SS and hold +12.21 ps at FF; its record item is judged
-  against `runs/signoff.csv`. RELEASE_TOP
+  against `runs/signoff.csv`. Its `signoff run --release` on run 130's
+  databases (run 132) ends SIGNOFF PASS, 30 checks passed.
 - Own checks: all pass but `check-flat`, the flat timing of the top with
   its eight partitions, which misses hold by 0.2 ps at the fast corner on
   one path into partition 1's `st_credit` input (`signoff/pending`).
   `check-sram-strip` passes on all four SRAMs.
 
-Release 1.0 is commit f12c088 with the records of run 130. Its open row is
+Release 1.0 is commit f12c088 with the records of `make signoff` run 130;
+both levels passed their release runs (runs 039 and 132). Its open row is
 `check-flat`.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
@@ -156,10 +158,10 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit 5e6d308 ran `.ci/run` with an empty
+SLVT share. A clean clone of commit af77a7e ran `.ci/run` with an empty
 HOME and an otherwise empty environment (`env -i` with PATH alone, pyenv's
-Python 3.11 first on it) and passed in 27 min 16 s (2026-12-28), beside a
-top build; after that commit only records and the README changed. With a PATH that leads to the system's Python 3.13 instead,
+Python 3.11 first on it) and passed in 19 min 42 s (2026-12-28); after
+that commit only records, `tests/README.rst` and the README changed. With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
