@@ -119,9 +119,10 @@ OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
   take 17 to 20 ps, and the register's clock 24 ps later than the view
   implies. The view's hold constraints and clock-tree delay are scalars,
   the same for any clock slew at the pin, so the slow edge at the pin is
-  the likely cause; the slew at the pin itself was not reported. The fix belongs in the top's tree step (a leaf buffer beside
-  each partition's clock pin) or in a view indexed by the clock's slew;
-  neither is in the flow yet.
+  the likely cause; the slew at the pin itself was not reported. The fix
+  belongs in the top's tree step (a leaf buffer beside each partition's
+  clock pin) or in a view indexed by the clock's slew; neither is in the
+  flow yet.
 - The top's tree step puts in many hold cells: 6,649 in run 130 (5,623 in
   run 129, 3,016 in run 119). Read by query on run 130's tree-step
   database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
