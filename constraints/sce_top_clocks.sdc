@@ -14,6 +14,18 @@ create_clock -name tck  -period 20000        [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# A partition's timing view gives each input one scalar hold constraint,
+# computed from the partition's own clock tree and input paths without the
+# 5% derates below, and the same for any clock slew at its clk pin. In
+# make signoff run 130 flat timing read one path into partition 1 24.7 ps
+# worse than the view did (about 15 ps from the derates on its 220 ps of
+# clock tree and 85 ps of input path, the rest from the slow edge at the
+# end of a long top wire), and missed hold by 0.2 ps. Hold checks at the
+# partitions' inputs therefore take 25 ps more uncertainty, so that the
+# top's hold repair leaves that margin. check-flat times these paths with
+# the partitions expanded and the clocks' own 8 ps.
+set_clock_uncertainty -hold [expr {8 + 25}] [get_pins u_part_*/clk]
+
 # ----------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------
