@@ -19,16 +19,16 @@ sce_top,bench_round_cycles,1308
 sce_top,bench_virus_end_ns,5576
 sce_top,bench_virus_passes,5
 sce_top,bench_virus_start_ns,1800
-sce_top,cell_area_um2,5483.48
+sce_top,cell_area_um2,5456.9
 sce_top,core_area_um2,223336
 sce_top,die_area_um2,225126
 sce_top,excepted_endpoints,2064
 sce_top,exceptions,16
-sce_top,hold_slack_ns,0.006176
+sce_top,hold_slack_ns,0.006044
 sce_top,max_delays_ns,0.937
 sce_top,period_ns,0.937
-sce_top,power_mw,347.779
-sce_top,setup_slack_ns,0.005901
-sce_top,synth_cells,28554
-sce_top,timed_endpoints,47004
-sce_top,wire_length_um,666742
+sce_top,power_mw,348.389
+sce_top,setup_slack_ns,0.007893
+sce_top,synth_cells,28421
+sce_top,timed_endpoints,47109
+sce_top,wire_length_um,654390
