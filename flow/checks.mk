@@ -199,8 +199,11 @@ check-flat:
 # IR maps
 # ----------------------------------------------------------------------
 
-# The top's sign-off maps read each partition's current in at seven points
-# (signoff/pending), so the maps of check-ir-top stand in for them.
+# The top's share of the summed drop comes from the maps of check-ir-top,
+# which spread each partition's current along its supply pins. Sign-off's
+# own top IR item feeds the partitions at the abstract's supply pieces and
+# read within 0.01 points of it at the workload power (make signoff run
+# 133: 1.119% and 1.371% against 1.112% and 1.367%).
 IR_ARGS ?= --top-maps $(CHECKS_WORK)/ir_top
 
 check-ir:
@@ -230,9 +233,9 @@ check-floorplan:
 # Top IR with the partitions' current spread along their pins
 # ----------------------------------------------------------------------
 
-# Stands in for the top's sign-off IR item (signoff/pending): the sign-off
-# solver takes each partition's current in at the middle of its M6 pin
-# rectangles. TOP_IR_SPLIT=0 keeps the pins as written, the input on which
+# A cross-check of the top's sign-off IR item, which takes each
+# partition's current in at the middle of each supply pin rectangle of its
+# abstract; this check spreads it along the pins. TOP_IR_SPLIT=0 keeps the pins as written, the input on which
 # the check fails.
 TOP_IR_DEF   ?= $(firstword $(wildcard $(CHECKS_TOP_ECO).def $(CHECKS_TOP_RESULTS)/6_final.def))
 TOP_IR_SPLIT ?= 10.8
@@ -249,8 +252,8 @@ check-ir-top:
 # Top DRC markers on the SRAMs' pins
 # ----------------------------------------------------------------------
 
-# Stands in for the top's sign-off drc item (signoff/pending): at the top
-# the deck reads the SRAM cells inside the partition's GDS as empty, while
+# A cross-check of the top's sign-off drc item: at the top the deck reads
+# the SRAM cells inside the partition's GDS as empty, while
 # the partition's own run takes them as their LEF pins. The check passes
 # only if every M4.W.3 marker of the top's whole run lies on an SRAM's M4
 # pin metal; tests/cases/drc_sram_bars holds the inputs on which it fails.

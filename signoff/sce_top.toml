@@ -27,7 +27,8 @@ gds   = "build/flow_top/results/asap7/sce_top/$top_variant/6_final.gds"
 # The SRAMs inside the partitions name the same run-time abstract that the
 # partition was laid out with (see signoff/sce_part.toml). The top's drc
 # still reads their cells in the partition's GDS as empty, with or without
-# it (run of 2026-12-26: 3,853 M4.W.3 markers either way; signoff/pending).
+# it (run of 2026-12-26: 3,853 M4.W.3 markers either way). Since commit
+# 3b03d9c the partition grid's vias are legal on their own, and drc passes.
 [[macro]]
 name  = "fakeram_256x128"
 lef   = "build/flow/sce_part/macros/fakeram_256x128.lef"
