@@ -427,3 +427,15 @@ for any of them.
        without access point and was not kept (trials 036 to 038).
      - check-sram-strip and the partition's slack item (trial 038, and
        ``make signoff`` run 130 with its partition run 039)
+   * - I23
+     - Flat timing of the top with its partitions missed hold by 0.2 ps
+       at the fast corner on one path into partition 1's ``st_credit``
+       input, which the top's sign-off read at +24.5 ps through the
+       partition's fast view (run 130): the view's hold constraint
+       carries no derate and is the same for any clock slew at the pin,
+       where a long top wire delivers a slow edge.
+     - moderate
+     - Hold checks at the partitions' inputs take 25 ps more uncertainty
+       in the top's constraints (commit 516ce39), so that the top's hold
+       repair leaves that margin; the views are unchanged.
+     - ``make check-flat`` (run 133: +25 ps across the boundary)

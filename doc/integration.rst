@@ -158,7 +158,7 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``mbist``   0              0            ``clk`` at 937 ps
 ==========  =============  ===========  ========================================
 
-The chains, as stitched on the final top of ``make signoff`` run 130 and
+The chains, as stitched on the final top of ``make signoff`` run 133 and
 flushed there by ``make check-scan``, are listed below.
 
 ===========  ========  ===========  =========================================
@@ -244,18 +244,20 @@ figure is an estimate, because each SRAM is taken at 4 mW.
 ==============  ========  ==========  ==========  ===========================
 level           limit     VDD         VSS         source
 ==============  ========  ==========  ==========  ===========================
-``sce_part``    1.0%      0.689%      0.793%      sign-off's maps, run 130
-                                                  (partition run 039)
-``sce_top``     2.0%      1.452%      1.709%      sign-off's maps, run 130
-both            3.0%      2.141%      2.502%      ``make check-ir``, run 130
+``sce_part``    1.0%      0.689%      0.793%      sign-off's maps, run 133
+                                                  (partition run 040)
+``sce_top``     2.0%      1.390%      1.708%      ``make check-ir-top``'s
+                                                  maps, run 133
+both            3.0%      2.079%      2.501%      ``make check-ir``, run 133
 ==============  ========  ==========  ==========  ===========================
 
 At the workload's own power, sign-off reads 0.551% VDD and 0.634% VSS in
-the partition and 1.168% and 1.372% in the top, against 0.8% and 1.6%
-(run 130). Sign-off's top IR item feeds each partition at the pieces of
+the partition and 1.119% and 1.371% in the top, against 0.8% and 1.6%
+(run 133). Sign-off's top IR item feeds each partition at the pieces of
 its abstract's supply pins; ``make check-ir-top``, the project's own
-solver with each partition's current spread along its pins, reads 1.162%
-and 1.367% and remains as a cross-check.
+solver with each partition's current spread along its pins, reads 1.112%
+and 1.367% and remains as a cross-check; its maps give the top's share
+of the sum.
 
 8.3 IR maps
 -----------
@@ -264,7 +266,7 @@ Each map below is the static drop of one rail at 1.25 times the workload,
 from blue (none) to red (the level's share of the limit), with the feed
 points in white: the partition's seven M6 supply pins, and the top's bump
 feed points along the M9 straps under each pad. The maps were drawn by
-``make check-ir`` in run 130.
+``make check-ir`` in run 133.
 
 =========================================  =========================================
 map                                        worst drop at 1.25 times the workload
@@ -276,14 +278,14 @@ map                                        worst drop at 1.25 times the workload
 .. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.793% (5.55 mV) at
                                            (40.88, 48.87) um, under the same
                                            buffer; fed at the 7 M6 supply pins
-.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.452% (10.17 mV) at
-                                           (355.54, 7.56) um, under
-                                           ``clkbuf_leaf_77_clk_regs`` in the
-                                           spine's south rows; fed at 810 points
+.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.390% (9.73 mV) at
+                                           (364.01, 8.10) um, under
+                                           ``clkbuf_leaf_26_u_axi_master/read_data_clock``
+                                           in the spine's south rows; fed at 810 points
                                            under the 90 VDD bumps
-.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.709% (11.96 mV) at
-                                           (355.00, 14.85) um, under
-                                           ``clkbuf_2_2__f_u_axi_master/read_data_clock``;
+.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.708% (11.96 mV) at
+                                           (363.47, 17.01) um, under
+                                           ``clkbuf_2_0__f_u_axi_master/read_data_clock``;
                                            fed at 630 points under the 70 VSS
                                            bumps
 =========================================  =========================================
@@ -316,7 +318,7 @@ top        M8 straps of 1.6 um across the die along the   the spine's AXI
            above                                          (1.503% VDD in
                                                           run 116, 1.50% VSS
                                                           in run 118)
-top        in all, 165 straps and 7,581 via arrays        (run 130's ECO
+top        in all, 165 straps and 7,581 via arrays        (run 133's ECO
                                                           log)
 =========  =============================================  ==================
 
@@ -328,7 +330,8 @@ outputs and own checks that ``make signoff`` leaves in ``build/``, and
 writes them to ``build/handoff/``. It stops with a list of every missing
 input and writes nothing in that case. None of the views is kept in the
 repository. The files are listed below with their sizes from the hand-off
-that ``make signoff`` run 130 wrote in a clean clone (partition run 039).
+that ``make signoff`` run 130 wrote in a clean clone (partition run 039);
+run 133's hand-off had the same files, 641 MB in all.
 
 ====================================  ========  ===========================================
 file                                  size      contents
@@ -378,8 +381,8 @@ register of the port delays. The top's timing models are written from its
 final database with the flow's single extraction and no driving cells, so
 the chip applies its own.
 
-The worst slack of each mode is listed below (run 130, partition run
-039). Setup is taken at SS and hold at the worst of SS, TT and FF.
+The worst slack of each mode is listed below (run 133, partition run
+040). Setup is taken at SS and hold at the worst of SS, TT and FF.
 
 ============  ======  =============  ==============
 level         mode    setup          hold
@@ -387,28 +390,29 @@ level         mode    setup          hold
 ``sce_part``  func    +6.5 ps        +2.2 ps (FF)
 ``sce_part``  shift   +9,069.5 ps    +2.2 ps (FF)
 ``sce_part``  mbist   +6.5 ps        +2.2 ps (FF)
-``sce_top``   func    +7.2 ps        +12.2 ps (FF)
-``sce_top``   shift   +134.4 ps      +12.2 ps (FF)
-``sce_top``   mbist   +7.2 ps        +12.2 ps (FF)
+``sce_top``   func    +7.9 ps        +6.0 ps (FF)
+``sce_top``   shift   +141.7 ps      +6.0 ps (FF)
+``sce_top``   mbist   +7.9 ps        +6.0 ps (FF)
 ============  ======  =============  ==============
 
 Flat timing of the top with its eight partitions (``make check-flat``)
-passes setup in every mode (+2.0 ps at the slow corner) but misses hold
-at the fast corner by 0.2 ps on one path, from the top's
-``g_row[1].u_row_station/st_credit[0]`` into partition 1's
-``st_credit`` input (``signoff/pending``). There the top's leaf buffer
-reaches the partition's ``clk`` pin over 35.6 ps of wire, and the
-partition's tree runs 24 ps later than its fast view implies. The
-partition's views give hold and setup constraints and clock-tree delays
-as scalars, the same for any slew of the clock at ``clk``, so they hold
-only for a clock edge at the pin like the one they were written with; the
-chip's own timing across the levels should check this path and any
-partition clock pin reached over a long wire.
+passes in every mode: setup +2.0 ps at the slow corner and hold +2.0 ps
+at the fast corner, both inside a partition, and +25 ps of hold across the
+partitions' boundary (run 133). The partition's views give hold and setup
+constraints and clock-tree delays as scalars without derates, the same
+for any slew of the clock at ``clk``. In run 130 this made the top's
+view read one path into a partition 24.7 ps better than flat timing,
+where the top's leaf buffer reaches the partition's ``clk`` pin over
+35.6 ps of wire, and flat hold missed by 0.2 ps. The top's constraints
+therefore give hold checks at the partitions' inputs 25 ps more
+uncertainty (``constraints/sce_top_clocks.sdc``). The chip's own timing
+across the levels should keep such a margin, or time the partitions
+flat, wherever a partition's clock pin is reached over a long wire.
 
 The MBIST and TAP tests pass from every start, and on the final netlists
 of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
-(``MBIST_FAIL`` 0x00008000) and passes without them (run 130). Both
-levels end SIGNOFF PASS in run 130 (README).
+(``MBIST_FAIL`` 0x00008000) and passes without them (run 133). Both
+levels end SIGNOFF PASS in run 133 (README).
 
 Each input folder can be named on the command line. The variables and their
 defaults are listed below.
@@ -427,8 +431,8 @@ variable                default
 ``HANDOFF_CHECKS``      ``build/checks``
 ======================  ===================================================
 
-In run 130, with ``TOP_CORES=8``, the collection took under a minute and
-wrote 91 files with their checksums, 640 MB in all.
+In run 133, with ``TOP_CORES=8``, the collection took under a minute and
+wrote 91 files with their checksums, 641 MB in all (run 130: 640 MB).
 
 10 SRAM abstract and keep-out
 =============================
@@ -484,7 +488,7 @@ must be routed again with it.
 ``make check-sram-strip`` holds the routed partition to this. On the
 layers that the kit's abstract obstructs, no partition shape may lie inside
 an SRAM's outline except a landing on that SRAM's own pins. Its result on
-the final partition of ``make signoff`` run 130 (partition run 039) is
+the final partition of ``make signoff`` run 133 (partition run 040) is
 listed below.
 
 ==============================  =========================================

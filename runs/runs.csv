@@ -71,3 +71,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 131,2026-12-28,sce_top,release,4.65,0,11.62,0,0,5471,"signoff --release -j 4 on run 129's top (commit 1dc5625) from a clone of that commit with build/ linked to run 129's: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 121 min"
 130,2026-12-28,sce_top,signoff,7.22,0,12.21,0,0,5460,"make signoff in a clean clone of f12c088, 11/8/6 threads, 3 h 47 min: partition run 039 SIGNOFF PASS (release, 29); top SIGNOFF PASS, 30 checks, record 19 of 19; own checks all pass but check-flat (hold -0.2 ps at fast on u_part_1 st_credit, 1 endpoint); check-ir summed 2.141% VDD, 2.502% VSS at 1.25x; handoff 91 files, 640 MB"
 132,2026-12-28,sce_top,release,7.22,0,12.21,0,0,5460,"signoff --release -j 4 on run 130's top (commit f12c088) from a clone of that commit with build/ linked to run 130's, beside run 130's top sign-off: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 106 min"
+040,2026-12-28,sce_part,signoff,6.50,0,2.16,0,0,6040,"partition of make signoff run 133 (clean clone of 516ce39, whose partition inputs are run 039's; 11 threads, 51 min): run 039's figures (wire 455,560 um); signoff --release -j 6: SIGNOFF PASS, 29 checks (lock 2 of 2), 18 min; record 18 of 18 within 2%; check-sram-strip PASS"
+133,2026-12-28,sce_top,signoff,7.89,0,6.04,0,0,5457,"make signoff in a clean clone of 516ce39 (partitions' clk pins take 25 ps more hold uncertainty), 11/8/6 threads, --record at the top, 3 h 16 min: partition run 040 SIGNOFF PASS (release, 29); top SIGNOFF PASS, 29 checks (record not applicable); tree step 3,672 hold buffers; every own check passes, check-flat hold +2.0 ps fast, boundary +25 ps; check-ir summed 2.079% VDD, 2.501% VSS at 1.25x; handoff 91 files, 641 MB"

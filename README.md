@@ -14,28 +14,26 @@ moves one 512-bit beat a cycle. The specification is `doc/spec.rst`, the
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 130 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 133 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
-Both levels are **signed off** by one `make signoff`, run 130, in a clean
-clone of commit f12c088 with an empty `build/` and an empty HOME
-(`runs/130-make-signoff.rst`):
+Both levels are **signed off**, and every own check passes, in one
+`make signoff`, run 133, in a clean clone of commit 516ce39 with an empty
+`build/` and an empty HOME (`runs/133-make-signoff.rst`):
 
-- The partition `sce_part` (run 039) ends **SIGNOFF PASS** in its
+- The partition `sce_part` (run 040) ends **SIGNOFF PASS** in its
   `signoff run --release`, 29 checks passed, lock among them.
-- The top `sce_top` ends **SIGNOFF PASS**, 30 checks passed, with setup
-  +7.22 ps at SS and hold +12.21 ps at FF; its record item is judged
-  against `runs/signoff.csv`. Its `signoff run --release` on run 130's
-  databases (run 132) ends SIGNOFF PASS, 30 checks passed.
-- Own checks: all pass but `check-flat`, the flat timing of the top with
-  its eight partitions, which misses hold by 0.2 ps at the fast corner on
-  one path into partition 1's `st_credit` input (`signoff/pending`).
-  `check-sram-strip` passes on all four SRAMs.
+- The top `sce_top` ends **SIGNOFF PASS**, 29 checks passed, with setup
+  +7.89 ps at SS and hold +6.04 ps at FF. It ran with `--record`, since
+  its constraints changed, and `runs/signoff.csv` holds the figures it
+  recorded (commit 17fe75f).
+- Own checks: all pass, `check-flat` among them (hold +2.0 ps at the
+  fast corner, +25 ps across the partitions' boundary), and
+  `check-sram-strip` on all four SRAMs. `signoff/pending` has no row.
 
-Release 1.0 is commit f12c088 with the records of `make signoff` run 130;
-both levels passed their release runs (runs 039 and 132). Its open row is
-`check-flat`.
+Release 1.0 is commit f12c088 with `make signoff` run 130, whose open
+row was `check-flat`; run 133 closes it. RELEASE-STATUS
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -45,42 +43,49 @@ setup at the top in run 113, proved by `make formal`), and the
 multiplier written without self-instantiating modules (commit 6b82a2d,
 the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). Run 130 includes all three.
+1.9). Run 133 includes all three.
 
 ## Targets and results
 
-Every figure comes from `make signoff` run 130 of commit f12c088: the
-partition's from its run 039, the top's and the own checks' from run 130
-itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
+Every figure comes from `make signoff` run 133 of commit 516ce39: the
+partition's from its run 040 (the figures of run 039), the top's and the
+own checks' from run 133 itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
 come from `signoff run` with extracted parasitics at SS, TT and FF and 5%
 OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 
-| target | specification | measured (run 130) |
+| target | specification | measured (run 133) |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.50 ps; top +7.22 ps in func and mbist, +134.39 ps in shift |
-| hold at FF, TT and SS | slack >= 0 | partition +2.16 ps (FF), +16.93 ps (TT), +23.81 ps (SS); top +12.21 ps (FF), +23.91 ps (TT), +42.19 ps (SS) |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.50 ps; top +7.89 ps in func and mbist, +141.67 ps in shift |
+| hold at FF, TT and SS | slack >= 0 | partition +2.16 ps (FF), +16.93 ps (TT), +23.81 ps (SS); top +6.04 ps (FF), +13.54 ps (TT), +24.05 ps (SS) |
 | port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 21.9 ps; top 25.5 ps |
-| clock-pin slew at TT | at most 60 ps | partition 27.8 ps; top 22.6 ps |
+| clock-pin slew at TT | at most 60 ps | partition 27.8 ps; top 20.9 ps |
 | slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 28 of 30 and 15 of 20 (release: the bench alone), top 28 of 30 and 16 of 20 |
 | partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 25,653 at sign-off's count, 38,135 placed |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 25,653 at sign-off's count, 38,117 placed |
 | outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met |
-| SLVT share | at most 32% of cells | partition 19.69%, top 20.82% (`make check-vt`) |
+| SLVT share | at most 32% of cells | partition 19.69%, top 20.77% (`make check-vt`) |
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
 | power at the workload | (for IR) | partition 42.32 mW, top 348.4 mW with its partitions |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.551% VDD, 0.634% VSS; top 1.168% VDD, 1.372% VSS |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.141% VDD, 2.502% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.551% VDD, 0.634% VSS; top 1.119% VDD, 1.371% VSS |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.079% VDD, 2.501% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
 | SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
-| flat timing across both levels | slack >= 0 | setup +2.0 ps (slow); **hold -0.2 ps (fast), 1 endpoint, missed**; +19.0 ps (slow) (`make check-flat`) |
+| flat timing across both levels | slack >= 0 | setup +2.0 ps (slow); hold +2.0 ps (fast), +19.0 ps (slow); across the boundary hold +25 ps (fast), setup +159 ps (slow) (`make check-flat`) |
 
 ## Closed
 
-- Both levels sign off from one `make signoff` (run 130), the partition
-  in its release run.
+- Both levels sign off from one `make signoff` (run 133), the partition
+  in its release run, and every own check passes.
+- Flat timing across the partitions' boundary meets hold: a partition's
+  timing view gives each input a hold constraint without the derates and
+  the same for any clock slew at its pin, and read one path 24.7 ps
+  better than flat timing in run 130 (-0.2 ps). The top's constraints
+  give hold checks at the partitions' inputs 25 ps more uncertainty, with
+  the reason written beside it (commit 516ce39); run 133 reads +25 ps
+  across the boundary.
 - The partition keeps its wiring out of the SRAM pin-edge strip: the
   run-time abstract obstructs the strip again where no landing needs it,
   and the partition ECO gives a slower flavour to data cells on paths
@@ -108,31 +113,21 @@ OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 
 ## Open
 
-- `check-flat`: hold at the fast corner is -0.2 ps on one path, the top's
-  `g_row[1].u_row_station/st_credit[0]` into partition 1's `st_credit`
-  input and its register `u_io/st_credit_q` (run 130; +2.0 ps in run
-  129). Sign-off passes hold at both levels and reads this path at
-  +24.5 ps through the partition's fast timing view. A flat report with
-  the clock expanded shows the top driving `u_part_1/clk` over a long
-  wire (35.6 ps of wire delay to the pin), 33.9 ps from the pin to the
-  output of the partition's first clock buffer where the buffers after it
-  take 17 to 20 ps, and the register's clock 24 ps later than the view
-  implies. The view's hold constraints and clock-tree delay are scalars,
-  the same for any clock slew at the pin, so the slow edge at the pin is
-  the likely cause; the slew at the pin itself was not reported. The fix
-  belongs in the top's tree step (a leaf buffer beside each partition's
-  clock pin) or in a view indexed by the clock's slew; neither is in the
-  flow yet.
-- The top's tree step puts in many hold cells: 6,649 in run 130 (5,623 in
-  run 129, 3,016 in run 119). Read by query on run 130's tree-step
+- The top's tree step puts in many hold cells: 3,672 in run 133, 6,649
+  in run 130 (5,623 in run 129, 3,016 in run 119); why the count halved
+  in run 133 was not read. Read by query on run 130's tree-step
   database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
   the scan-in pin of a top flop: the flow's view leaves `scan_en` free so
   that shift paths get hold repair (`constraints/sce_top.sdc`), and
-  repairs them to its 20 ps hold margin. Sign-off's shift hold is
-  +12.2 ps at FF. Some of these cells also sit on functional paths: the
-  routed top's worst setup before its ECO was -53.18 ps, through a hold
-  cell on `u_dist/row_load_data[322]`, which the ECO mends with faster
-  flavours. Why the count rose after run 119 was not read.
+  repairs them to its 20 ps hold margin. Some of these cells also sit on
+  functional paths: the routed top's worst setup before its ECO was
+  -53.18 ps in run 130 and -36.70 ps in run 133, through hold cells on
+  `u_dist/row_load_data`, which the ECO mends with faster flavours. Why
+  the count rose after run 119 was not read.
+- The top's clock tree drives partition 1's `clk` pin over a long wire
+  (35.6 ps of wire delay, 41 fF on its leaf buffer, run 130), whose slow
+  edge the partitions' views cannot see; the hold margin above covers it,
+  and no leaf buffer beside each partition's pin was tried.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
@@ -159,10 +154,13 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit af77a7e ran `.ci/run` with an empty
+SLVT share. A clean clone of commit 516ce39 ran `.ci/run` with an empty
 HOME and an otherwise empty environment (`env -i` with PATH alone, pyenv's
-Python 3.11 first on it) and passed in 19 min 42 s (2026-12-28); after
-that commit only records, `tests/README.rst` and the README changed. With a PATH that leads to the system's Python 3.13 instead,
+Python 3.11 first on it, and `SIGNOFF_JOBS=6 FLOW_CORES=6 TOP_CORES=4`
+since run 133 shared the machine) and passed in 22 min 41 s (2026-12-28);
+after that commit records, comments, `tests/README.rst` and the README
+changed. With the default thread counts, a clean clone of af77a7e passed
+in 19 min 42 s. With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
@@ -180,9 +178,10 @@ that commit only records, `tests/README.rst` and the README changed. With a PATH
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). Run 130 took 3 h 47 min with 11, 8 and 6 threads on
-this machine's 15 cores, with `SIGNOFF_PART_FLAGS=--release` so that the
-partition's sign-off was its release run. A level whose figures have moved since
+`SIGNOFF_PART_JOBS`). Run 133 took 3 h 16 min with 11, 8 and 6 threads on
+this machine's 15 cores (run 130: 3 h 47 min), with
+`SIGNOFF_PART_FLAGS=--release` so that the partition's sign-off was its
+release run, and `SIGNOFF_TOP_FLAGS=--record`. A level whose figures have moved since
 `runs/signoff.csv` was written is run with `SIGNOFF_PART_FLAGS=--record`
 or `SIGNOFF_TOP_FLAGS=--record`; the record item is then not applicable
 and the file it writes is committed. `build/` holds every result and is not part of
