@@ -212,4 +212,15 @@ section 4.
 8 Release run
 =============
 
-RELEASE-PLACEHOLDER
+Run 134 is ``signoff run signoff/sce_top.toml --release -j 8 --out``
+(a folder of its own) on run 133's top, from a clone of commit 17fe75f,
+which adds the figures run 133 recorded, with ``build/`` linked to run
+133's, under ``env -i`` with PATH alone and an empty HOME. It started at
+23:15:35, beside run 133's late own checks, and ended at 00:06:34, after
+51 min. It ended **SIGNOFF PASS**, 30 checks passed (lock 2 of 2, levels
+1 of 1, record 19 of 19); frozen, antenna, rebuilt and faults were not
+applicable. Its figures are run 133's: setup +7.89 ps, hold +6.04 ps,
+power 348.4 mW, wire length 654,390 um.
+
+Both levels of run 133 have therefore passed their release runs: the
+partition in run 133 itself (run 040) and the top in run 134.

@@ -73,3 +73,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 132,2026-12-28,sce_top,release,7.22,0,12.21,0,0,5460,"signoff --release -j 4 on run 130's top (commit f12c088) from a clone of that commit with build/ linked to run 130's, beside run 130's top sign-off: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 106 min"
 040,2026-12-28,sce_part,signoff,6.50,0,2.16,0,0,6040,"partition of make signoff run 133 (clean clone of 516ce39, whose partition inputs are run 039's; 11 threads, 51 min): run 039's figures (wire 455,560 um); signoff --release -j 6: SIGNOFF PASS, 29 checks (lock 2 of 2), 18 min; record 18 of 18 within 2%; check-sram-strip PASS"
 133,2026-12-28,sce_top,signoff,7.89,0,6.04,0,0,5457,"make signoff in a clean clone of 516ce39 (partitions' clk pins take 25 ps more hold uncertainty), 11/8/6 threads, --record at the top, 3 h 16 min: partition run 040 SIGNOFF PASS (release, 29); top SIGNOFF PASS, 29 checks (record not applicable); tree step 3,672 hold buffers; every own check passes, check-flat hold +2.0 ps fast, boundary +25 ps; check-ir summed 2.079% VDD, 2.501% VSS at 1.25x; handoff 91 files, 641 MB"
+134,2026-12-28,sce_top,release,7.89,0,6.04,0,0,5457,"signoff --release -j 8 on run 133's top from a clone of 17fe75f (run 133's recorded figures) with build/ linked to run 133's, own --out: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 51 min"

@@ -32,8 +32,13 @@ Both levels are **signed off**, and every own check passes, in one
   fast corner, +25 ps across the partitions' boundary), and
   `check-sram-strip` on all four SRAMs. `signoff/pending` has no row.
 
-Release 1.0 is commit f12c088 with `make signoff` run 130, whose open
-row was `check-flat`; run 133 closes it. RELEASE-STATUS
+Release 1.1 is commit 516ce39 with the records of `make signoff` run 133:
+both levels passed their release runs, the partition in run 133 itself
+(run 040) and the top in run 134 (`signoff run --release` on run 133's
+databases, SIGNOFF PASS, 30 checks, record 19 of 19 against the figures
+run 133 recorded), and nothing is open in `signoff/pending`. Release 1.0
+was commit f12c088 with run 130, whose open row `check-flat` run 133
+closes.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -157,9 +162,9 @@ placement with its floorplan and scan checks, the top's synthesis,
 SLVT share. A clean clone of commit 516ce39 ran `.ci/run` with an empty
 HOME and an otherwise empty environment (`env -i` with PATH alone, pyenv's
 Python 3.11 first on it, and `SIGNOFF_JOBS=6 FLOW_CORES=6 TOP_CORES=4`
-since run 133 shared the machine) and passed in 22 min 41 s (2026-12-28);
-after that commit records, comments, `tests/README.rst` and the README
-changed. With the default thread counts, a clean clone of af77a7e passed
+since run 133 shared the machine) and passed in 22 min 41 s (2026-12-28),
+and a clean clone of commit 1b70b51 (records and comments since) passed
+the same way in 23 min 20 s; after it only the release record changed. With the default thread counts, a clean clone of af77a7e passed
 in 19 min 42 s. With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
