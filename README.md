@@ -32,7 +32,8 @@ Both levels are **signed off**, and every own check passes, in one
   fast corner, +25 ps across the partitions' boundary), and
   `check-sram-strip` on all four SRAMs. `signoff/pending` has no row.
 
-Release 1.1 is commit 516ce39 with the records of `make signoff` run 133:
+Release 1.1 is commit 17fe75f (the design of commit 516ce39 with the
+figures that run 133 recorded) with the records of `make signoff` run 133:
 both levels passed their release runs, the partition in run 133 itself
 (run 040) and the top in run 134 (`signoff run --release` on run 133's
 databases, SIGNOFF PASS, 30 checks, record 19 of 19 against the figures
