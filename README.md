@@ -32,14 +32,14 @@ Both levels are **signed off**, and every own check passes, in one
   fast corner, +25 ps across the partitions' boundary), and
   `check-sram-strip` on all four SRAMs. `signoff/pending` has no row.
 
-Release 1.1 is commit 17fe75f (the design of commit 516ce39 with the
-figures that run 133 recorded) with the records of `make signoff` run 133:
-both levels passed their release runs, the partition in run 133 itself
-(run 040) and the top in run 134 (`signoff run --release` on run 133's
-databases, SIGNOFF PASS, 30 checks, record 19 of 19 against the figures
-run 133 recorded), and nothing is open in `signoff/pending`. Release 1.0
-was commit f12c088 with run 130, whose open row `check-flat` run 133
-closes.
+Release 1.1 is the design of commit 516ce39 with the records of
+`make signoff` run 133. Both levels passed their release runs: the
+partition in run 133 itself (run 040), and the top in run 134, a
+`signoff run --release` on run 133's databases from commit 17fe75f, which
+adds the figures run 133 recorded (SIGNOFF PASS, 30 checks, record 19 of
+19). Its records end with this README, and `signoff/pending` has no row.
+Release 1.0 was commit f12c088 with run 130, whose open row `check-flat`
+run 133 closes.
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
