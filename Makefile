@@ -88,6 +88,7 @@ ci:
 	$(MAKE) ci-top-early
 	$(MAKE) check-xprop-ci CHECKS_VARIANT=ci
 	$(MAKE) check-vt CHECKS_VARIANT=ci
+	$(MAKE) -C tests/unit_top cdc_reset_test
 
 # ----------------------------------------------------------------------
 # Full build and sign-off

@@ -77,11 +77,21 @@ module sce_cdc
   assign apb_crossing_idle = !apb_waiting && apb_acked;
   assign apb_crossing_up   = core_up_synced && !apb_end_reset;
 
+  // From this flop on the register file takes no response, so the clk end
+  // may clear the payload once it sees it (registered so that the
+  // synchronizer sees one flop, not an OR of two)
+  logic apb_end_reset_q;
+
+  always_ff @(posedge pclk)
+    apb_end_reset_q <= apb_end_reset;
+
   // ====================================================================
   // APB request, clk end
   // ====================================================================
 
   logic        core_end_reset;
+  logic        core_far_reset;
+  logic        core_hold_off;
   logic        core_request_synced;
   logic        core_ack_toggle;
   logic        core_in_progress;
@@ -90,20 +100,27 @@ module sce_cdc
   logic        core_response_error_q;
 
   assign core_end_reset = core_reset | apb_reset_core;
+  assign core_hold_off  = core_end_reset | core_far_reset;
 
-  // Held off while this end is in reset. The far end clears its toggle
-  // some pclk cycles after this end clears its own, and the stale
-  // difference would replay the last request into the core.
-  assign core_request   = (core_request_synced != core_ack_toggle) && !core_in_progress && !core_end_reset;
+  // Held off while either end is in reset. The far end clears its toggle
+  // some pclk cycles after this end is reset, and the stale difference
+  // would replay the last request into the core.
+  assign core_request   = (core_request_synced != core_ack_toggle) && !core_in_progress && !core_hold_off;
 
-  // The held error resets to 1, so an acknowledge edge made by a core
-  // reset ends the waiting access with PSLVERR.
+  // The acknowledge toggle and the held response change only on an
+  // acknowledge, or once the pclk end is seen in reset (core_far_reset),
+  // when it no longer takes them. A reset of this end alone drops the
+  // request in progress and keeps them, so that pclk can still take a
+  // response acknowledged before the reset whole; the waiting access
+  // otherwise ends with PSLVERR when the pclk end sees the reset.
   always_ff @(posedge clk) begin
-    if (core_end_reset) begin
+    if (core_far_reset) begin
       core_ack_toggle       <= 1'b0;
       core_in_progress      <= 1'b0;
       core_response_data_q  <= '0;
       core_response_error_q <= 1'b1;
+    end else if (core_end_reset) begin
+      core_in_progress      <= 1'b0;
     end else begin
       if (core_request)
         core_in_progress <= 1'b1;
@@ -138,6 +155,14 @@ module sce_cdc
     .clk      (clk),
     .data_in  (apb_request_toggle),
     .data_out (core_request_synced)
+  );
+
+  sce_sync #(
+    .WIDTH (1)
+  ) u_sync_apb_end_reset (
+    .clk      (clk),
+    .data_in  (apb_end_reset_q),
+    .data_out (core_far_reset)
   );
 
   sce_sync #(
@@ -199,20 +224,32 @@ module sce_cdc
 
   assign tap_start_answered = tap_start_waiting && tap_acked;
 
+  // From this flop on the TAP takes neither the refusal nor the status, so
+  // the clk end may clear them once it sees it
+  logic tap_end_reset_q;
+
+  always_ff @(posedge tck)
+    tap_end_reset_q <= tap_end_reset;
+
   // ====================================================================
   // TAP start, clk end
   // ====================================================================
 
   logic core_tap_end_reset;
+  logic core_tap_far_reset;
+  logic core_tap_hold_off;
   logic core_start_synced;
   logic core_start_ack_toggle;
   logic core_start_refused_q;
 
   assign core_tap_end_reset = core_reset | tap_reset_core;
-  assign core_tap_start     = (core_start_synced != core_start_ack_toggle) && !core_tap_end_reset;
+  assign core_tap_hold_off  = core_tap_end_reset | core_tap_far_reset;
+  assign core_tap_start     = (core_start_synced != core_start_ack_toggle) && !core_tap_hold_off;
 
+  // Cleared only once the tck end is seen in reset; a reset of this end
+  // alone keeps the answer that tck may be taking
   always_ff @(posedge clk) begin
-    if (core_tap_end_reset) begin
+    if (core_tap_far_reset) begin
       core_start_ack_toggle <= 1'b0;
       core_start_refused_q  <= 1'b0;
     end else if (core_tap_start) begin
@@ -234,11 +271,13 @@ module sce_cdc
   logic        tap_status_toggle_synced;
   logic        tap_status_ack;
 
+  // Cleared only once the tck end is seen in reset, and not sent while
+  // this end is in reset, so the copy that tck may be taking is kept
   always_ff @(posedge clk) begin
-    if (core_tap_end_reset) begin
+    if (core_tap_far_reset) begin
       core_status_toggle <= 1'b0;
       core_status_hold   <= '0;
-    end else if (core_status_ack_synced == core_status_toggle) begin
+    end else if (!core_tap_end_reset && core_status_ack_synced == core_status_toggle) begin
       core_status_toggle <= ~core_status_toggle;
       core_status_hold   <= core_mbist_status;
     end
@@ -264,6 +303,14 @@ module sce_cdc
     .clk      (clk),
     .data_in  (tap_start_toggle),
     .data_out (core_start_synced)
+  );
+
+  sce_sync #(
+    .WIDTH (1)
+  ) u_sync_tap_end_reset (
+    .clk      (clk),
+    .data_in  (tap_end_reset_q),
+    .data_out (core_tap_far_reset)
   );
 
   sce_sync #(

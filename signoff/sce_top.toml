@@ -143,8 +143,8 @@ reason = "every burst starts on a 64-byte beat boundary, so the low six address 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.apb_request_toggle", "u_cdc.core_ack_toggle", "u_cdc.core_start_ack_toggle", "u_cdc.core_status_toggle", "u_cdc.tap_start_toggle", "u_cdc.tap_status_ack", "u_cdc.core_up", "u_ctrl.irq_status"]
-reason = "the request and acknowledge toggles of the APB, TAP-start and BIST-status handshakes, the core's out-of-reset level and each interrupt status bit, each a level into a two-flop sce_sync"
+from   = ["u_cdc.apb_request_toggle", "u_cdc.core_ack_toggle", "u_cdc.core_start_ack_toggle", "u_cdc.core_status_toggle", "u_cdc.tap_start_toggle", "u_cdc.tap_status_ack", "u_cdc.core_up", "u_cdc.apb_end_reset_q", "u_cdc.tap_end_reset_q", "u_ctrl.irq_status"]
+reason = "the request and acknowledge toggles of the APB, TAP-start and BIST-status handshakes, the core's out-of-reset level, the pclk and tck ends' registered reset levels and each interrupt status bit, each a level into a two-flop sce_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -155,22 +155,22 @@ reason = "each reset input is synchronised in each domain that it clears by sce_
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.address_high", "u_apb_regs.address_low", "u_apb_regs.request_address", "u_apb_regs.request_write", "u_apb_regs.request_data", "u_apb_regs.challenge_word"]
-reason = "the APB request's payload (address, write data, and ADDR and CHAL for COMMAND) is held in pclk until the acknowledge returns, and the core takes it on the synchronised request toggle"
+reason = "the APB request's payload (address, write data, and ADDR and CHAL for COMMAND) is held in pclk until the acknowledge returns, and the core takes it on the synchronised request toggle; presetn clears it at least one pclk period after it falls, when the core end, held off within three clk cycles of the fall, takes no request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.apb_response_data", "u_cdc.apb_response_error"]
-reason = "the core's response is held in clk from the acknowledge toggle until the next request, and pclk takes it on the synchronised acknowledge"
+reason = "the core's response is held in clk from the acknowledge toggle until the next request, and pclk takes it on the synchronised acknowledge; a reset of clk alone keeps it, and it is cleared only after the pclk end, which then takes no response, is seen in reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.core_status_hold"]
-reason = "the BIST status copy is held in clk until the TAP acknowledges it, and tck takes it on the synchronised status toggle"
+reason = "the BIST status copy is held in clk until the TAP acknowledges it, and tck takes it on the synchronised status toggle; a reset of clk alone keeps it, and it is cleared only after the tck end, which then takes no copy, is seen in reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.tap_start_refused"]
-reason = "the refusal is set in clk with the start acknowledge toggle and held until the next start, and tck takes it when the synchronised acknowledge answers the start"
+reason = "the refusal is set in clk with the start acknowledge toggle and held until the next start, and tck takes it when the synchronised acknowledge answers the start; a reset of clk alone keeps it, and it is cleared only after the tck end is seen in reset"
 
 [[crossing]]
 scheme = "other"
