@@ -123,6 +123,7 @@ check-vt:
 	  case $$db in */6_final.odb) ;; *) echo "NOTE     vt_share       no final database yet, $$db is used";; esac; \
 	done
 	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_vt_share.py --work $(CHECKS_WORK)/vt \
+	  --pending $(CHECKS_ROOT)/signoff/pending \
 	  --level sce_part=$(or $(VT_PART_DB),$(CHECKS_PART_RESULTS)/6_final.odb) \
 	  --level sce_top=$(or $(VT_TOP_DB),$(CHECKS_TOP_RESULTS)/6_final.odb)
 

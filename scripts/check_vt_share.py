@@ -46,7 +46,20 @@ def masters_from_database(path, work):
     return masters
 
 
-def share(name, path, limit, work):
+def read_pending(path):
+    keys = set()
+    try:
+        with open(path) as pending:
+            for line in pending:
+                fields = line.split()
+                if fields and fields[0].startswith("vt/"):
+                    keys.add(fields[0])
+    except FileNotFoundError:
+        pass
+    return keys
+
+
+def share(name, path, limit, work, pending):
     """Print the counts of one design and its verdict line. True if it passes."""
     if not os.path.isfile(path):
         print(f"FAIL     {name:14s} {path} does not exist")
@@ -76,10 +89,21 @@ def share(name, path, limit, work):
     for threshold in ("RVT", "LVT", "SLVT"):
         print(f"         {name:14s} {threshold:5s} {counts[threshold]:8d}  {100.0 * counts[threshold] / total:6.2f} %")
 
+    # A miss listed in signoff/pending under vt/NAME/FILE is reported, not failed
     slvt = 100.0 * counts["SLVT"] / total
-    verdict = "PASS" if slvt <= limit else "FAIL"
-    print(f"{verdict:8s} {name:14s} SLVT {slvt:.2f} % of {total} cells, limit {limit:.0f} %, from {path}")
-    return verdict == "PASS"
+    key = f"vt/{name}/{os.path.basename(path)}"
+    note = ""
+    if slvt <= limit and key in pending:
+        verdict = "FAIL"
+        note = f" (passes, but {key} is still listed as pending)"
+    elif slvt <= limit:
+        verdict = "PASS"
+    elif key in pending:
+        verdict = "PENDING"
+    else:
+        verdict = "FAIL"
+    print(f"{verdict:8s} {name:14s} SLVT {slvt:.2f} % of {total} cells, limit {limit:.0f} %, from {path}{note}")
+    return verdict != "FAIL"
 
 
 def main():
@@ -89,6 +113,7 @@ def main():
                         help="a named netlist or database, repeated for each level")
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT_PERCENT)
     parser.add_argument("--work", default="build/checks/vt")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     designs = [(os.path.basename(path), path) for path in args.design]
@@ -98,7 +123,8 @@ def main():
     if not designs:
         parser.error("no design given")
 
-    passed = [share(name, path, args.limit, args.work) for name, path in designs]
+    pending = read_pending(args.pending)
+    passed = [share(name, path, args.limit, args.work, pending) for name, path in designs]
     print(f"VT SHARE {'PASS' if all(passed) else 'FAIL'}")
     return 0 if all(passed) else 1
 
