@@ -185,8 +185,8 @@ covered by scan and are tested by the memory BIST.
 
 A BIST run tests all 32 SRAM macros in parallel and can be started over APB
 or from the TAP (interface specification, sections 5 and 6). A run takes the
-5,120 operations of one macro, at least 5,120 ``clk`` cycles or about
-4.8 us at 937 ps. It starts only when the engine is idle, destroys the
+5,120 operations of one macro, 5,138 ``clk`` cycles (interface
+specification, section 5) or about 4.8 us at 937 ps. It starts only when the engine is idle, destroys the
 contents of every bank, and reports a map of the failing macros. A TAP reset
 aborts a run that the TAP started, and a core reset aborts any run.
 

@@ -60,7 +60,8 @@ state of the block undefined until a full-length reset.
 The reset of one domain alone has the effects below. "Far end" is the
 register of a clock-domain crossing that lives in the other domain. Both ends
 of every crossing are cleared by the reset of either side, so that both
-restart together.
+restart together. An end that holds an answer for the other clock clears it
+only after that clock's end is in reset and no longer takes it.
 
 ``rst_n`` alone:
 
@@ -72,8 +73,9 @@ restart together.
   ``rst_n`` falls until reset ends. No burst is completed after a reset, so
   the fabric port must be reset with ``rst_n`` (it is its ARESETn).
 - Clears the far ends in ``pclk`` and ``tck``. An APB access to a core
-  register that is waiting for the core ends with PSLVERR. The ``pclk``
-  registers of section 3.2 keep their values.
+  register that is open when ``rst_n`` falls ends with PSLVERR and data 0,
+  or with the core's whole answer if the core answered before the reset.
+  The ``pclk`` registers of section 3.2 keep their values.
 - A BIST run from either source is abandoned and ``MBIST_STATUS`` reads as
   idle.
 
@@ -102,10 +104,12 @@ No port accepts a transfer while the logic behind it is in reset:
   waits with PREADY low.
 - TAP: held in Test-Logic-Reset.
 
-An access in the first cycle after a reset ends is defined. An APB access in
-the first ``pclk`` cycle after ``presetn`` rises completes normally; a core
-register access may have wait states until the crossing is idle. An APB
-access to a core register in the first ``pclk`` cycles after ``rst_n`` rises
+An access in the first cycle after a reset ends is defined. An APB access
+that starts in the first three ``pclk`` cycles after ``presetn`` rises
+completes normally, with up to three wait states, also for a ``pclk``
+register. A core register access may have wait states until the crossing is
+idle. An APB access to a core register in the first ``pclk`` cycles after
+``rst_n`` rises
 completes with PSLVERR until the synchronized reset has ended in both
 domains, which takes at most 8 ``pclk`` cycles, and normally after that. A
 TAP transfer started in the first ``tck`` cycle after ``trst_n`` rises
@@ -208,7 +212,8 @@ register uses, completes with PSLVERR, reads 0 and has no effect.
 3.1 Access timing
 -----------------
 
-A ``pclk`` register (marked ``P`` below) is accessed with no wait state. A
+A ``pclk`` register (marked ``P`` below) is accessed with no wait state,
+except just after ``presetn`` (section 1.2). A
 core register (marked ``C``) is reached through a request and acknowledge
 handshake into the ``clk`` domain, so PREADY is low for a number of cycles
 that depends on the clock ratio (typically 4 to 6 ``pclk`` cycles). PSLVERR
@@ -262,13 +267,15 @@ bits     field     meaning
 2:0      op        1 LOAD, 2 STORE, 3 EVAL, 4 FOLD, 5 FOLD_EVAL
 3        table     0 A, 1 B (LOAD and STORE)
 4        slot      0 or 1
+7:5      reserved
 11:8     log_size  k, local entries 2^k per partition (0 to 9)
 14:12    width     log2 of the element width w (0 for 1 bit to 7 for 128), LOAD
 31:15    reserved
 =======  ========  =======================================================
 
 The fields of ``STATUS`` are listed below. An owner code is 0 for none, 1 for
-a pass, 2 for a load and 3 for a store.
+a pass, 2 for a load and 3 for a store. During a BIST run both owner fields
+read 0.
 
 =======  ============  ===================================================
 bits     field         meaning
@@ -296,7 +303,9 @@ bit    name          set by
 
 The bits of ``IRQ_STATUS`` are listed below. Each is set by its event and
 cleared by writing 1 to it. ``irq`` is high while any bit is set whose
-``IRQ_ENABLE`` bit is set; it follows a change within 4 ``pclk`` cycles.
+``IRQ_ENABLE`` bit is set. An ``IRQ_STATUS`` or ``ERROR`` bit is set within
+4 ``clk`` cycles of its event at the ports (the last write response of a
+store, an error response). ``irq`` follows a change within 4 ``pclk`` cycles.
 
 =====  ============  =======================================================
 bit    name          set when
@@ -409,6 +418,8 @@ two IRQ_STATUS events in one cycle        both bits set
 The BIST controller tests all 32 SRAM macros in parallel with March C-
 (``(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)``), first with a
 solid background and then with a checkerboard one, 5,120 operations a macro.
+A run takes 5,138 ``clk`` cycles from the acceptance of its start to
+``MBIST_DONE``.
 In the checkerboard background bit ``j`` of the word at address ``a`` is
 ``j[0] xor a[0]`` for "0" and its inverse for "1". A run destroys the contents
 of every bank.
@@ -425,7 +436,7 @@ The fields of ``MBIST_STATUS`` are listed below.
 bit    field      meaning
 =====  =========  =========================================================
 0      busy       a run is in progress
-1      done       the last run ended (cleared by a start)
+1      done       the last run completed; not set by an abort (cleared by a start)
 2      fail       the last run found a mismatch in some macro
 3      aborted    the last run was aborted by a TAP reset
 4      source     the last run was started by the TAP (1) or by APB (0)
@@ -509,7 +520,8 @@ chal            in    128    challenge, sampled with cmd_valid
 stat_busy       out   1      a pass, load or store is running
 stat_done       out   1      one-cycle pulse at the end of a pass
 stat_load_done  out   1      one-cycle pulse after the last entry of a load
-stat_error      out   1      one-cycle pulse on an internal error
+stat_error      out   1      one-cycle pulse on an internal error; errors
+                             in one cycle give one pulse
 sum_zero        out   128    s0 of this partition
 sum_one         out   128    s1
 sum_inf         out   128    sinf
@@ -531,7 +543,8 @@ scan_out        out   4      chain outputs
 The top sends every accepted command to all eight partitions in the same
 cycle, through the same number of register stages. The partition does not
 check ownership; it runs the command on its own path and pulses
-``stat_error`` if that path is already busy or the fields are invalid. A
+``stat_error`` if that path is already busy or the fields are invalid. Such
+a command is dropped, and the running command is not affected. A
 FOLD or FOLD_EVAL captures all 128 bits of ``chal`` in the cycle of
 ``cmd_valid`` and uses that copy until its last product, so ``chal`` may
 change at any other time.
@@ -554,7 +567,8 @@ must reach the partition before its first word. For ``w`` of 64 or less
 each word is a 64-bit group in ``ld_data[63:0]``, holding the partition's
 elements of one beat: element ``j`` of the group is at bits ``j * w`` to
 ``j * w + w - 1`` and is the partition's local entry ``(64 / w) * n + j`` for
-the ``n``-th group. For ``w`` = 128 each word is one entry in order. The
+the ``n``-th group. For ``w`` of 64 or less, ``ld_data[127:64]`` is ignored.
+For ``w`` = 128 each word is one entry in order. The
 partition takes exactly ``2^k`` entries and ignores the rest of the last
 group. ``stat_load_done`` pulses after the last entry is written to its bank.
 A word that arrives with no load running is dropped with ``stat_error``, and

@@ -373,7 +373,8 @@ A STORE makes the partition read its 2^k entries in order, in cycles that
 the pass leaves free, and send one entry for each ``st_credit`` pulse
 (interface specification, section 7.3). The top grants credits as its store
 word registers and the AXI write channel take entries. A stalled write
-channel therefore stops the partitions.
+channel therefore stops the partitions. With one credit outstanding per
+row, a store writes one beat every 10 ``clk`` cycles.
 
 4.4 Bank arbitration
 --------------------

@@ -10,7 +10,7 @@ accumulators, fold and sequencer) sit in two columns on either side of the
 top level `sce_top` (AXI4 512-bit master and DMA, distribution and gather,
 the XOR reduction of the partition sums, an APB register file on its own
 clock, memory BIST for all 32 macros and an IEEE 1149.1 TAP). The engine
-moves one 512-bit beat a cycle. The specification is `doc/spec.rst`, the
+loads one 512-bit beat a cycle and stores one beat every 10 cycles. The specification is `doc/spec.rst`, the
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
