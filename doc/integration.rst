@@ -167,8 +167,8 @@ chain        clock     flops        contents, from ``scan_in`` to ``scan_out``
 t, not 9     ``clk``   2,970 to     chains 2 (t mod 2) and 2 (t mod 2) + 1 of
                        2,972        partition t div 2, then 402 or 403 top
                                     flops
-9            ``clk``,  2,821        chains 2 and 3 of partition 4, a DLLx1
-             ``pclk``               lockup latch, then the 252 ``pclk`` flops
+9            ``clk``,  2,822        chains 2 and 3 of partition 4, a DLLx1
+             ``pclk``               lockup latch, then the 253 ``pclk`` flops
 ===========  ========  ===========  =========================================
 
 Inside each partition the four chains hold 1,284, 1,284, 1,284 and 1,285

@@ -824,8 +824,8 @@ sixteen chains. Chain ``t`` enters partition ``t div 2`` at ``scan_in[t]``
 and passes its chains ``2 * (t mod 2)`` and ``2 * (t mod 2) + 1``, as the RTL
 wires them, so that stitching changes no partition pin. Stitching after
 placement adds the top's own flops between the partition's last
-``scan_out`` and ``scan_out[t]``. The 6,032 ``clk`` flops are split by
-location into 15 segments of 402 or 403, and chain 9 takes the 252 ``pclk``
+``scan_out`` and ``scan_out[t]``. The 6,036 ``clk`` flops are split by
+location into 15 segments of 402 or 403, and chain 9 takes the 253 ``pclk``
 flops. In ``shift`` both clocks run at 10 ns. The chains are listed below.
 
 =========  ===============  ===========================================  =====
@@ -834,13 +834,13 @@ chain      clock            contents, from ``scan_in`` to ``scan_out``   flops
 t <> 9     clk              chains 2 * (t mod 2) and 2 * (t mod 2) + 1   2,970
                             of partition t div 2, then a segment of      to
                             top ``clk`` flops                            2,972
-9          clk, then pclk   chains 2 and 3 of partition 4, the lockup    2,821
+9          clk, then pclk   chains 2 and 3 of partition 4, the lockup    2,822
                             latch ``scan_lockup_pclk``, the top's
                             ``pclk`` flops
 =========  ===============  ===========================================  =====
 
 The longest chain sets the shift length at 2,972 cycles, 0.4% over the mean
-of 2,961. The ``pclk`` flops share a chain with ``clk`` because every chain
+of 2,962. The ``pclk`` flops share a chain with ``clk`` because every chain
 passes a partition. ``scan_lockup_pclk`` is a ``DLLx1`` latch on the
 partition's ``clk``, open while ``clk`` is low. It holds the partition's
 last bit through the high phase, so ``pclk`` may capture up to half a

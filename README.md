@@ -18,28 +18,34 @@ register and port interface `doc/interface.rst`, and the hand-off notes
 
 ## Status
 
-Both levels are **signed off**, and every own check passes, in one
-`make signoff`, run 133, in a clean clone of commit 516ce39 with an empty
-`build/` and an empty HOME (`runs/133-make-signoff.rst`):
+Both levels are **not signed off**. `make signoff` run 135, in a clean
+clone of commit 14ff265 with an empty `build/` and an empty HOME,
+measured power and static IR on the testbench's new power-virus window,
+in which every partition evaluates while an R beat is taken on every
+`clk` cycle (`runs/135-make-signoff.rst`). Each level fails only its IR
+item, which `signoff/pending` lists with its figure:
 
-- The partition `sce_part` (run 040) ends **SIGNOFF PASS** in its
-  `signoff run --release`, 29 checks passed, lock among them.
-- The top `sce_top` ends **SIGNOFF PASS**, 29 checks passed, with setup
-  +7.89 ps at SS and hold +6.04 ps at FF. It ran with `--record`, since
-  its constraints changed, and `runs/signoff.csv` holds the figures it
-  recorded (commit 17fe75f).
-- Own checks: all pass, `check-flat` among them (hold +2.0 ps at the
-  fast corner, +25 ps across the partitions' boundary), and
-  `check-sram-strip` on all four SRAMs. `signoff/pending` has no row.
+- The partition `sce_part` (run 041) ends **SIGNOFF FAIL** on `ir`
+  alone, 26 checks passed: 1.019% VDD and 0.982% VSS against 0.8%, at
+  55.60 mW.
+- The top `sce_top` ends **SIGNOFF FAIL** on `ir` (2.054% VDD and 2.363%
+  VSS against 1.6%, at 460.4 mW with its partitions) and on `levels`,
+  since the partition's run failed; 26 checks passed, with setup +5.15 ps
+  at SS and hold +9.26 ps at FF.
+- Both levels ran with `--record`, and `runs/signoff.csv` holds the
+  figures they recorded (commit 6b2f3f3).
+- Own checks: every one passes but the IR checks, `check-ir` (3.829%
+  VDD and 4.173% VSS summed at 1.25 times, against 3%) and
+  `check-ir-top`, which are listed in `signoff/pending` too. `check-flat`
+  passes (hold +2.0 ps at the fast corner, +28 ps across the partitions'
+  boundary).
 
-Release 1.1 is the design of commit 516ce39 with the records of
-`make signoff` run 133. Both levels passed their release runs: the
-partition in run 133 itself (run 040), and the top in run 134, a
-`signoff run --release` on run 133's databases from commit 17fe75f, which
-adds the figures run 133 recorded (SIGNOFF PASS, 30 checks, record 19 of
-19). Its records end with this README, and `signoff/pending` has no row.
-Release 1.0 was commit f12c088 with run 130, whose open row `check-flat`
-run 133 closes.
+No power grid change has been tried for the new load, so the IR items
+stay open. Release 1.1 (commit 516ce39 with `make signoff` run 133) was
+signed off on the testbench's earlier window, whose partitions evaluated
+on 48% of its cycles, and its core reset could change an APB answer that
+`pclk` was taking. Run 135 carries the repair of that crossing (commit
+14ff265).
 
 The RTL was frozen at commit d19f247. Three changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -49,48 +55,55 @@ setup at the top in run 113, proved by `make formal`), and the
 multiplier written without self-instantiating modules (commit 6b82a2d,
 the four-state check's Icarus time-out on the whole top; proved equal to
 the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). Run 133 includes all three.
+1.9). The fourth, the crossings' held answers kept across a reset of
+the core clock (commit 14ff265), followed a report of a wrong APB answer
+under `rst_n`; run 135 includes all four.
 
 ## Targets and results
 
-Every figure comes from `make signoff` run 133 of commit 516ce39: the
-partition's from its run 040 (the figures of run 039), the top's and the
-own checks' from run 133 itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
+Every figure comes from `make signoff` run 135 of commit 14ff265: the
+partition's from its run 041, the top's and the own checks' from run 135
+itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
 come from `signoff run` with extracted parasitics at SS, TT and FF and 5%
 OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 
-| target | specification | measured (run 133) |
+| target | specification | measured (run 135) |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.50 ps; top +7.89 ps in func and mbist, +141.67 ps in shift |
-| hold at FF, TT and SS | slack >= 0 | partition +2.16 ps (FF), +16.93 ps (TT), +23.81 ps (SS); top +6.04 ps (FF), +13.54 ps (TT), +24.05 ps (SS) |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 21.9 ps; top 25.5 ps |
-| clock-pin slew at TT | at most 60 ps | partition 27.8 ps; top 20.9 ps |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.50 ps; top +5.15 ps in func and mbist, +168.68 ps in shift |
+| hold at FF, TT and SS | slack >= 0 | partition +2.16 ps (FF), +16.93 ps (TT), +23.81 ps (SS); top +9.26 ps (FF), +17.49 ps (TT), +26.72 ps (SS) |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 21.9 ps; top 34.6 ps |
+| clock-pin slew at TT | at most 60 ps | partition 27.8 ps; top 41.0 ps |
 | slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 28 of 30 and 15 of 20 (release: the bench alone), top 28 of 30 and 16 of 20 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 29 of 30 and 16 of 20, top 28 of 30 and 16 of 20 |
 | partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,421 synthesized (partitions aside), 25,653 at sign-off's count, 38,117 placed |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,282 placed |
 | outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met |
-| SLVT share | at most 32% of cells | partition 19.69%, top 20.77% (`make check-vt`) |
-| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,821 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
-| power at the workload | (for IR) | partition 42.32 mW, top 348.4 mW with its partitions |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.551% VDD, 0.634% VSS; top 1.119% VDD, 1.371% VSS |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 2.079% VDD, 2.501% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
+| SLVT share | at most 32% of cells | partition 19.69%, top 20.97% (`make check-vt`) |
+| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,822 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
+| power at the workload | (for IR) | partition 55.60 mW, top 460.4 mW with its partitions |
+| static IR drop at workload power | partition 0.8%, top 1.6% | **missed**: partition 1.019% VDD, 0.982% VSS; top 2.054% VDD, 2.363% VSS |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | **missed**: 3.829% VDD, 4.173% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
 | SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
-| flat timing across both levels | slack >= 0 | setup +2.0 ps (slow); hold +2.0 ps (fast), +19.0 ps (slow); across the boundary hold +25 ps (fast), setup +159 ps (slow) (`make check-flat`) |
+| flat timing across both levels | slack >= 0 | setup +2.0 ps (slow); hold +2.0 ps (fast), +20.0 ps (slow); across the boundary hold +28 ps (fast), setup +116 ps (slow) (`make check-flat`) |
 
 ## Closed
 
-- Both levels sign off from one `make signoff` (run 133), the partition
-  in its release run, and every own check passes.
+- A core reset no longer changes an answer that another clock may be
+  taking. The crossing keeps the APB response, the BIST status copy and
+  the BIST-start refusal while only the core is in reset, and clears them
+  once the far end is seen in reset (commit 14ff265). An APB access open
+  when `rst_n` falls ends with the whole answer or with PSLVERR and
+  data 0. `tests/unit_top/cdc_reset_test.sv` checks it for `rst_n` at
+  each `clk` cycle of the hold, and fails on the earlier crossing.
 - Flat timing across the partitions' boundary meets hold: a partition's
   timing view gives each input a hold constraint without the derates and
   the same for any clock slew at its pin, and read one path 24.7 ps
   better than flat timing in run 130 (-0.2 ps). The top's constraints
   give hold checks at the partitions' inputs 25 ps more uncertainty, with
-  the reason written beside it (commit 516ce39); run 133 reads +25 ps
+  the reason written beside it (commit 516ce39); run 133 read +25 ps
   across the boundary.
 - The partition keeps its wiring out of the SRAM pin-edge strip: the
   run-time abstract obstructs the strip again where no landing needs it,
@@ -119,9 +132,19 @@ OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 
 ## Open
 
-- The top's tree step puts in many hold cells: 3,672 in run 133, 6,649
-  in run 130 (5,623 in run 129, 3,016 in run 119); why the count halved
-  in run 133 was not read. Read by query on run 130's tree-step
+- Static IR at the power-virus window, at both levels and summed (table
+  above, `signoff/pending`). The window now draws 31% more than the one
+  that the grids were signed off at. The partition's worst points lie in
+  its multiplier, whose gated clock now runs on every cycle, and the
+  top's on the AXI read-data cells at the south end of the spine. No
+  strap, via or clock-buffer change has been tried for this load yet.
+- The top's synthesized netlist holds 32.02% SLVT cells, over the limit
+  that `make ci` applies to it where the top has no final database
+  (`signoff/pending`); the final top holds 20.97%.
+- The top's tree step puts in many hold cells: 4,854 in run 135, 3,672
+  in run 133, 6,649 in run 130 (5,623 in run 129, 3,016 in run 119); why
+  the count moves was not read, and run 135's top took 96 min to build
+  against 62. Read by query on run 130's tree-step
   database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
   the scan-in pin of a top flop: the flow's view leaves `scan_en` free so
   that shift paths get hold repair (`constraints/sce_top.sdc`), and
@@ -160,13 +183,12 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants` at both levels, the partition through global
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
-SLVT share. A clean clone of commit 516ce39 ran `.ci/run` with an empty
-HOME and an otherwise empty environment (`env -i` with PATH alone, pyenv's
-Python 3.11 first on it, and `SIGNOFF_JOBS=6 FLOW_CORES=6 TOP_CORES=4`
-since run 133 shared the machine) and passed in 22 min 41 s (2026-12-28),
-and a clean clone of commit 1b70b51 (records and comments since) passed
-the same way in 23 min 20 s; after it only the release record changed. With the default thread counts, a clean clone of af77a7e passed
-in 19 min 42 s. With a PATH that leads to the system's Python 3.13 instead,
+SLVT share, and the crossing's reset bench. A clean clone of commit
+87cd108 ran `.ci/run` with an empty HOME and an otherwise empty
+environment (`env -i` with PATH alone, pyenv's Python 3.11 first on it,
+and `SIGNOFF_JOBS=6 FLOW_CORES=6 TOP_CORES=4` since run 135 shared the
+machine) and passed in 24 min 4 s (2026-12-30); after it only records
+and documents changed. With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
