@@ -158,7 +158,7 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``mbist``   0              0            ``clk`` at 937 ps
 ==========  =============  ===========  ========================================
 
-The chains, as stitched on the final top of ``make signoff`` run 133 and
+The chains, as stitched on the final top of ``make signoff`` run 135 and
 flushed there by ``make check-scan``, are listed below.
 
 ===========  ========  ===========  =========================================
@@ -244,20 +244,21 @@ figure is an estimate, because each SRAM is taken at 4 mW.
 ==============  ========  ==========  ==========  ===========================
 level           limit     VDD         VSS         source
 ==============  ========  ==========  ==========  ===========================
-``sce_part``    1.0%      0.689%      0.793%      sign-off's maps, run 133
-                                                  (partition run 040)
-``sce_top``     2.0%      1.390%      1.708%      ``make check-ir-top``'s
-                                                  maps, run 133
-both            3.0%      2.079%      2.501%      ``make check-ir``, run 133
+``sce_part``    1.0%      1.274%      1.228%      sign-off's maps, run 135
+                                                  (partition run 041)
+``sce_top``     2.0%      2.554%      2.945%      ``make check-ir-top``'s
+                                                  maps, run 135
+both            3.0%      3.829%      4.173%      ``make check-ir``, run 135
 ==============  ========  ==========  ==========  ===========================
 
-At the workload's own power, sign-off reads 0.551% VDD and 0.634% VSS in
-the partition and 1.119% and 1.371% in the top, against 0.8% and 1.6%
-(run 133). Sign-off's top IR item feeds each partition at the pieces of
-its abstract's supply pins; ``make check-ir-top``, the project's own
-solver with each partition's current spread along its pins, reads 1.112%
-and 1.367% and remains as a cross-check; its maps give the top's share
-of the sum.
+The limit is missed at both levels. At the workload's own power, sign-off
+reads 1.019% VDD and 0.982% VSS in the partition and 2.054% and 2.363% in
+the top, against 0.8% and 1.6% (run 135, at 55.60 mW a partition and
+460.4 mW for the engine). Sign-off's top IR item feeds each partition at
+the pieces of its abstract's supply pins; ``make check-ir-top``, the
+project's own solver with each partition's current spread along its pins,
+reads 2.044% and 2.356% and remains as a cross-check; its maps give the
+top's share of the sum.
 
 8.3 IR maps
 -----------
@@ -266,26 +267,28 @@ Each map below is the static drop of one rail at 1.25 times the workload,
 from blue (none) to red (the level's share of the limit), with the feed
 points in white: the partition's seven M6 supply pins, and the top's bump
 feed points along the M9 straps under each pad. The maps were drawn by
-``make check-ir`` in run 133.
+``make check-ir`` in run 135.
 
 =========================================  =========================================
 map                                        worst drop at 1.25 times the workload
 =========================================  =========================================
-.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 0.689% (4.82 mV) at
-                                           (40.88, 49.14) um, the M1 rail under
-                                           ``u_bank_a_lo_sram_clock_buffer``; fed
-                                           at the 7 M6 supply pins
-.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.793% (5.55 mV) at
-                                           (40.88, 48.87) um, under the same
-                                           buffer; fed at the 7 M6 supply pins
-.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.390% (9.73 mV) at
-                                           (364.01, 8.10) um, under
-                                           ``clkbuf_leaf_26_u_axi_master/read_data_clock``
+.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 1.274% (8.92 mV) at
+                                           (167.99, 30.78) um, the M1 rail under
+                                           ``clkbuf_leaf_18_u_gfmul/gated_clk``
+                                           in the multiplier; fed at the 7 M6
+                                           supply pins
+.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 1.228% (8.59 mV) at
+                                           (156.03, 28.35) um, in the
+                                           multiplier; fed at the 7 M6 supply
+                                           pins
+.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 2.554% (17.88 mV) at
+                                           (362.93, 4.32) um, under
+                                           ``clkbuf_leaf_36_u_axi_master/read_data_clock``
                                            in the spine's south rows; fed at 810 points
                                            under the 90 VDD bumps
-.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.708% (11.96 mV) at
-                                           (363.47, 17.01) um, under
-                                           ``clkbuf_2_0__f_u_axi_master/read_data_clock``;
+.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 2.945% (20.62 mV) at
+                                           (365.58, 7.29) um, under
+                                           ``clkbuf_leaf_27_u_axi_master/read_data_clock``;
                                            fed at 630 points under the 70 VSS
                                            bumps
 =========================================  =========================================
@@ -318,7 +321,7 @@ top        M8 straps of 1.6 um across the die along the   the spine's AXI
            above                                          (1.503% VDD in
                                                           run 116, 1.50% VSS
                                                           in run 118)
-top        in all, 165 straps and 7,581 via arrays        (run 133's ECO
+top        in all, 165 straps and 7,581 via arrays        (run 135's ECO
                                                           log)
 =========  =============================================  ==================
 
@@ -331,7 +334,8 @@ writes them to ``build/handoff/``. It stops with a list of every missing
 input and writes nothing in that case. None of the views is kept in the
 repository. The files are listed below with their sizes from the hand-off
 that ``make signoff`` run 130 wrote in a clean clone (partition run 039);
-run 133's hand-off had the same files, 641 MB in all.
+run 135's hand-off had 90 files, 642 MB in all, against 91 in run 133;
+which file differs was not read.
 
 ====================================  ========  ===========================================
 file                                  size      contents
@@ -362,7 +366,7 @@ file                                  size      contents
 ``.rpt``, ``_hold.rpt``               71 kB
 ``signoff/LEVEL_report.json``         0.1 MB    sign-off's verdict and figures
 ``ir/LEVEL_RAIL.png``                 21 to     static drop of each rail at 1.25 times
-                                      32 kB     the workload, with the feed points
+                                      38 kB     the workload, with the feed points
 ``sim/gatesim/run.test=mbist*.log``,  0.4 kB    sign-off's MBIST and TAP tests on the
 ``run.test=tap*.log``                           top's final netlist around the partition
                                                 RTL, from three random starts and all
@@ -381,8 +385,8 @@ register of the port delays. The top's timing models are written from its
 final database with the flow's single extraction and no driving cells, so
 the chip applies its own.
 
-The worst slack of each mode is listed below (run 133, partition run
-040). Setup is taken at SS and hold at the worst of SS, TT and FF.
+The worst slack of each mode is listed below (run 135, partition run
+041). Setup is taken at SS and hold at the worst of SS, TT and FF.
 
 ============  ======  =============  ==============
 level         mode    setup          hold
@@ -390,15 +394,15 @@ level         mode    setup          hold
 ``sce_part``  func    +6.5 ps        +2.2 ps (FF)
 ``sce_part``  shift   +9,069.5 ps    +2.2 ps (FF)
 ``sce_part``  mbist   +6.5 ps        +2.2 ps (FF)
-``sce_top``   func    +7.9 ps        +6.0 ps (FF)
-``sce_top``   shift   +141.7 ps      +6.0 ps (FF)
-``sce_top``   mbist   +7.9 ps        +6.0 ps (FF)
+``sce_top``   func    +5.2 ps        +9.3 ps (FF)
+``sce_top``   shift   +168.7 ps      +9.3 ps (FF)
+``sce_top``   mbist   +5.2 ps        +9.3 ps (FF)
 ============  ======  =============  ==============
 
 Flat timing of the top with its eight partitions (``make check-flat``)
 passes in every mode: setup +2.0 ps at the slow corner and hold +2.0 ps
-at the fast corner, both inside a partition, and +25 ps of hold across the
-partitions' boundary (run 133). The partition's views give hold and setup
+at the fast corner, both inside a partition, and +28 ps of hold across the
+partitions' boundary (run 135). The partition's views give hold and setup
 constraints and clock-tree delays as scalars without derates, the same
 for any slew of the clock at ``clk``. In run 130 this made the top's
 view read one path into a partition 24.7 ps better than flat timing,
@@ -411,8 +415,8 @@ flat, wherever a partition's clock pin is reached over a long wire.
 
 The MBIST and TAP tests pass from every start, and on the final netlists
 of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
-(``MBIST_FAIL`` 0x00008000) and passes without them (run 133). Both
-levels end SIGNOFF PASS in run 133 (README).
+(``MBIST_FAIL`` 0x00008000) and passes without them (run 135). In run
+135 both levels fail sign-off on static IR alone (README).
 
 Each input folder can be named on the command line. The variables and their
 defaults are listed below.
@@ -431,8 +435,8 @@ variable                default
 ``HANDOFF_CHECKS``      ``build/checks``
 ======================  ===================================================
 
-In run 133, with ``TOP_CORES=8``, the collection took under a minute and
-wrote 91 files with their checksums, 641 MB in all (run 130: 640 MB).
+In run 135, with ``TOP_CORES=8``, the collection took a minute and wrote
+90 files with their checksums, 642 MB in all (run 133: 91 files, 641 MB).
 
 10 SRAM abstract and keep-out
 =============================
@@ -488,7 +492,7 @@ must be routed again with it.
 ``make check-sram-strip`` holds the routed partition to this. On the
 layers that the kit's abstract obstructs, no partition shape may lie inside
 an SRAM's outline except a landing on that SRAM's own pins. Its result on
-the final partition of ``make signoff`` run 133 (partition run 040) is
+the final partition of ``make signoff`` run 135 (partition run 041) is
 listed below.
 
 ==============================  =========================================
