@@ -14,7 +14,7 @@ loads one 512-bit beat a cycle and stores one beat every 10 cycles. The specific
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 133 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 135 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
@@ -206,10 +206,9 @@ and documents changed. With a PATH that leads to the system's Python 3.13 instea
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). Run 133 took 3 h 16 min with 11, 8 and 6 threads on
-this machine's 15 cores (run 130: 3 h 47 min), with
-`SIGNOFF_PART_FLAGS=--release` so that the partition's sign-off was its
-release run, and `SIGNOFF_TOP_FLAGS=--record`. A level whose figures have moved since
+`SIGNOFF_PART_JOBS`). Run 135 took 4 h 0 min with 11, 8 and 6 threads on
+this machine's 15 cores (run 133: 3 h 16 min), with `--record` at both
+levels. A level whose figures have moved since
 `runs/signoff.csv` was written is run with `SIGNOFF_PART_FLAGS=--record`
 or `SIGNOFF_TOP_FLAGS=--record`; the record item is then not applicable
 and the file it writes is committed. `build/` holds every result and is not part of
