@@ -154,7 +154,49 @@ The timing record and the hand-off (90 files, 642 MB) were written.
 started, with its recipe failing (``make: *** [Makefile:121: signoff]
 Error 1``), since the IR items failed.
 
-6 Not done
+6 A probe of the top's mesh
+===========================
+
+One probe, on run 135's routed top and not part of any layout, tested
+whether the bump mesh still limits the top. The mesh procedure of
+``flow/scripts/sce_top_mesh.tcl`` was applied to the database before the
+mesh ECO with straps at 9.6 um beside each mesh strap as well as at 3.2
+and 6.4 um (seven straps to a bump line in place of five), and the south
+VSS strap at 14.9 um left out, since the new VDD strap at 15.4 um would
+overlap it. The probe's OpenROAD script, run on
+``build/flow_top/results/asap7/sce_top/eco/6_eco_drc.odb``:
+
+.. code-block:: tcl
+
+   source flow/scripts/sce_top_mesh.tcl
+   set block [ord::get_db_block]
+   set dbu   [$block getDbUnitsPerMicron]
+   set offsets [lmap offset {-9.6 -6.4 -3.2 3.2 6.4 9.6} { expr {round($offset * $dbu)} }]
+   set south_ground [lmap y {1.7 4.9} { expr {round($y * $dbu)} }]
+   set south_power  [lmap y {8.1 11.3} { expr {round($y * $dbu)} }]
+   mesh_add $block $offsets [dict create VSS $south_ground VDD $south_power]
+   write_def mesh_probe.def
+
+It added 244 straps and 12,916 via arrays. ``scripts/top_ir.py`` on that
+DEF (``--split 10.8``), with run 135's powers:
+
+==========  ==================  ==================
+rail        run 135             probe
+==========  ==================  ==================
+VDD         2.044%              1.953%
+VSS         2.356%              2.448%
+==========  ==================  ==================
+
+40% more mesh metal took 0.09 points off VDD, and VSS rose by as much
+without the 14.9 um strap, its worst point moving to
+``clkbuf_leaf_5_u_axi_master/read_data_clock`` at (354.6, 15.4) um. The
+drop is therefore now mostly local to the AXI read-data cells and their
+clock buffers on the south rows of the spine, which switch on every
+cycle of the new window, and not in the mesh. Spreading those clock
+buffers and denser lower straps there are the next candidates; neither
+was tried.
+
+7 Not done
 ==========
 
 - No strap, via or clock-buffer change was tried at either level for the
