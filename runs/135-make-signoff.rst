@@ -70,7 +70,13 @@ file that they wrote is committed as ``runs/signoff.csv`` (commit
 
 Each level fails only on static IR, and the top's levels item fails
 because the partition's report says FAIL. Both IR items are now listed
-in ``signoff/pending``.
+in ``signoff/pending`` (commits 87cd108 and b0a28d6). With those rows,
+``signoff run signoff/sce_part.toml -j 12`` in the same clone at commit
+b0a28d6, whose design inputs are those of 14ff265, ended **SIGNOFF
+OPEN**, 27 checks passed, open ``ir``, record 18 of 18 (run 042, 13 min),
+and ``signoff run signoff/sce_top.toml --only levels`` with its own
+``--out`` then read ``levels`` as open ("says OPEN [open: listed at the
+block's level]"). The top's whole run was not repeated with the rows.
 
 3 Partition (run 041)
 =====================

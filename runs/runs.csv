@@ -76,3 +76,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 134,2026-12-28,sce_top,release,7.89,0,6.04,0,0,5457,"signoff --release -j 8 on run 133's top from a clone of 17fe75f (run 133's recorded figures) with build/ linked to run 133's, own --out: SIGNOFF PASS, 30 checks (lock 2 of 2, levels 1 of 1, record 19 of 19), 51 min"
 041,2026-12-29,sce_part,signoff,6.50,0,2.16,0,0,6040,"partition of make signoff run 135 (clean clone of 14ff265; partition inputs unchanged, run 040's figures), 11 threads, 53 min; signoff --record -j 6 at the new power-virus window: SIGNOFF FAIL on ir alone (1.019% VDD, 0.982% VSS against 0.8%, 55.60 mW), 26 checks passed, 26 min"
 135,2026-12-30,sce_top,signoff,5.15,0,9.26,0,0,5482,"make signoff in a clean clone of 14ff265 (crossings keep held answers across a core reset; testbench window streams every cycle), 11/8/6 threads, --record at both levels, 4 h 0 min: top SIGNOFF FAIL on ir (2.054% VDD, 2.363% VSS against 1.6%, 460.4 mW) and levels; tree step 4,854 hold buffers; own checks pass but check-ir (3.829% VDD, 4.173% VSS at 1.25x) and check-ir-top; check-flat +2.0 ps, boundary hold +28 ps"
+042,2026-12-30,sce_part,signoff,6.50,0,2.16,0,0,6040,"signoff run -j 12 on run 135's partition (run 041) from the same clone at b0a28d6 (pending rows for ir; design inputs of 14ff265): SIGNOFF OPEN, 27 checks passed, open ir (1.019% VDD, 0.982% VSS), record 18 of 18, 13 min; top --only levels then reads levels open"

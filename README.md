@@ -34,6 +34,10 @@ item, which `signoff/pending` lists with its figure:
   at SS and hold +9.26 ps at FF.
 - Both levels ran with `--record`, and `runs/signoff.csv` holds the
   figures they recorded (commit 6b2f3f3).
+- With the IR rows in `signoff/pending`, the partition's sign-off run
+  again on run 135's build ends **SIGNOFF OPEN**, open `ir` alone, 27
+  checks passed, record 18 of 18 (run 042). The top's `levels` item then
+  reads open (`--only levels`); the top's whole run was not repeated.
 - Own checks: every one passes but the IR checks, `check-ir` (3.829%
   VDD and 4.173% VSS summed at 1.25 times, against 3%) and
   `check-ir-top`, which are listed in `signoff/pending` too. `check-flat`
