@@ -44,8 +44,10 @@ item, which `signoff/pending` lists with its figure:
   passes (hold +2.0 ps at the fast corner, +28 ps across the partitions'
   boundary).
 
-No power grid change has been tried for the new load, so the IR items
-stay open. Release 1.1 (commit 516ce39 with `make signoff` run 133) was
+No power grid change has been made for the new load, so the IR items
+stay open. A probe of the top's mesh with 40% more strap metal took only
+0.09 points off VDD (run record, section 6), so the top's drop now lies
+in the AXI read-data cells and their clock buffers, not in the mesh. Release 1.1 (commit 516ce39 with `make signoff` run 133) was
 signed off on the testbench's earlier window, whose partitions evaluated
 on 48% of its cycles, and its core reset could change an APB answer that
 `pclk` was taking. Run 135 carries the repair of that crossing (commit
