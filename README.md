@@ -22,8 +22,9 @@ Both levels are **not signed off**. `make signoff` run 135, in a clean
 clone of commit 14ff265 with an empty `build/` and an empty HOME,
 measured power and static IR on the testbench's new power-virus window,
 in which every partition evaluates while an R beat is taken on every
-`clk` cycle (`runs/135-make-signoff.rst`). Each level fails only its IR
-item, which `signoff/pending` lists with its figure:
+`clk` cycle (`runs/135-make-signoff.rst`). Each level fails only on
+static IR, which `signoff/pending` lists with its figure, and the top's
+`levels` item follows the partition's verdict:
 
 - The partition `sce_part` (run 041) ends **SIGNOFF FAIL** on `ir`
   alone, 26 checks passed: 1.019% VDD and 0.982% VSS against 0.8%, at
