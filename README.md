@@ -194,8 +194,9 @@ SLVT share, and the crossing's reset bench. A clean clone of commit
 87cd108 ran `.ci/run` with an empty HOME and an otherwise empty
 environment (`env -i` with PATH alone, pyenv's Python 3.11 first on it,
 and `SIGNOFF_JOBS=6 FLOW_CORES=6 TOP_CORES=4` since run 135 shared the
-machine) and passed in 24 min 4 s (2026-12-30); after it only records
-and documents changed. With a PATH that leads to the system's Python 3.13 instead,
+machine) and passed in 24 min 4 s (2026-12-30). With the default thread
+counts, a clean clone of bb28d90 passed in 18 min 50 s; after it only
+documents changed. With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
