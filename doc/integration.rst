@@ -212,14 +212,16 @@ level                  metal
 top, M9 and M8         meshes under the bump lines, five 1.6 um straps of the
                        line's rail on each layer, at the line and 3.2 and
                        6.4 um to either side
-top, M7                0.544 um straps at a 10.8 um pitch, VDD and VSS
-                       interleaved at 5.4 um, running across the partitions
+top, M7                0.544 um straps at a 5.4 um pitch, VDD and VSS
+                       interleaved at 2.7 um, running across the partitions
                        and dropping onto every crossing with a partition's M6
                        supply pin through V6 cuts at a 78 nm pitch
+top, M6 to M1          in the spine and channels, M6 and M5 straps in VDD and
+                       VSS pairs at a 5.4 um pitch, and M1 and M2 rails
 partition, M6          supply pins, 0.288 um straps at a 10.8 um pitch along
                        the strip
-partition, M5 to M1    M5 straps at 10.8 um, M1 and M2 rails, and M4 to M6
-                       stacks onto the SRAMs' M4 supply bars
+partition, M5 to M1    M5 straps in pairs at 5.4 um, M1 and M2 rails, and M4
+                       to M6 stacks onto the SRAMs' M4 supply bars
 =====================  ======================================================
 
 The partition's abstract writes each M6 strap as abutting pieces cut halfway

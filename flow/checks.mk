@@ -239,7 +239,7 @@ check-floorplan:
 # abstract; this check spreads it along the pins. TOP_IR_SPLIT=0 keeps the pins as written, the input on which
 # the check fails.
 TOP_IR_DEF   ?= $(firstword $(wildcard $(CHECKS_TOP_ECO).def $(CHECKS_TOP_RESULTS)/6_final.def))
-TOP_IR_SPLIT ?= 10.8
+TOP_IR_SPLIT ?= 5.4
 
 .PHONY: check-ir-top
 

@@ -156,7 +156,7 @@ def main():
     parser.add_argument("--part-lef", default=os.path.join(ROOT, "build/flow_top/abstract/sce_part.lef"))
     parser.add_argument("--top-out", default=os.path.join(ROOT, "build/signoff/sce_top"))
     parser.add_argument("--part-out", default=os.path.join(ROOT, "build/signoff/sce_part"))
-    parser.add_argument("--split", type=float, default=10.8, help="partition M5 strap pitch in um, 0 for none")
+    parser.add_argument("--split", type=float, default=5.4, help="partition M5 strap pitch in um, 0 for none")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=1.6, help="percent of the supply at workload power")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks/ir_top"))

@@ -183,7 +183,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # packed side by side (clkbuf_1_1_0_clk_regs, clkload2 and
 # clkbuf_2_3__f_clk_regs within 1 um on the top row, and
 # clkbuf_3_3_0_u_gfmul/gated_clk); run 021 read 0.844% at the same spot.
-# The rails reach an M5 strap only every 10.8 um, so each tree buffer keeps
+# The rails reach an M5 strap only every 5.4 um, so each tree buffer keeps
 # half its width free on either side for the legalizations of this step,
 # and the tree's current spreads along the rail. Buffers within 20 um of
 # the west edge are left out, since the input registers, their gated
@@ -207,7 +207,7 @@ puts "Clock buffers padded: [llength $padded_buffers]"
 # ----------------------------------------------------------------------
 
 # A trunk buffer carries the current of the tree below it, and the M1 and
-# M2 rails under it reach an M5 strap only every 10.8 um. In runs 021 to
+# M2 rails under it reach an M5 strap only every 5.4 um. In runs 021 to
 # 024 the worst IR drop lay under two trunk buffers stacked in the top two
 # rows, which share the rail between them. Each buffer that drives another
 # tree buffer is moved beside the nearest pair of M5

@@ -28,9 +28,14 @@ set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
 set m8_offset    [expr {$bump_pitch / 2 - [ord::dbu_to_microns [$core yMin]]}]
 set m9_offset    [expr {$bump_pitch / 2 - [ord::dbu_to_microns [$core xMin]]}]
 
-# M7 straps cross the partitions' M6 supply pins, VDD and VSS evenly
-# interleaved at 5.4 um.
-set strap_pitch   10.8
+# The spine's M5, M6 and M7 straps stand at a 5.4 um pitch, VDD and VSS
+# pairs on M5 and M6 and the two rails evenly interleaved at 2.7 um on
+# M7, whose straps also cross the partitions' M6 supply pins. The AXI
+# read datapath and its clock buffers switch on every cycle of the
+# power-virus window. Beneath them the M1 and M2 rails, the M5 straps and
+# the via stacks between them carry most of the static drop, and each of
+# the three falls with the strap pitch.
+set strap_pitch   5.4
 set m7_width      0.544
 set m7_spacing    [expr {$strap_pitch / 2 - $m7_width}]
 

@@ -13,7 +13,7 @@
 # VDD stack from its 12th pass to its 49th. Each pair's footprint, from
 # the west edge of its first strap to the east edge of its second, is
 # therefore a placement blockage over the core rows. It takes about 6 of
-# the 200 sites between pairs (10.8 um pitch). Routing over the pairs is
+# the 100 sites between pairs (5.4 um pitch). Routing over the pairs is
 # left as it is. Sourced after the grid is built (sce_top_post_pdn.tcl).
 #
 # The blockages hold for placement alone. No filler may land in one, so
