@@ -114,12 +114,19 @@ TOP_CORES_SIGNOFF  ?= 8
 # to --record, and the file it writes is committed.
 SIGNOFF_PART_FLAGS ?=
 SIGNOFF_TOP_FLAGS  ?=
+# Build steps named in SIGNOFF_REUSE (part-build, top-build) are not run,
+# and the results already in build/ stand for them, for example after an
+# ECO that changed only a later step. The summary marks them reused. A
+# release is made from a run that reuses nothing.
+SIGNOFF_REUSE ?=
 OWN_CHECKS_EARLY = check-xprop check-scan check-vt check-bist check-gls check-floorplan check-sram-strip
 OWN_CHECKS_LATE  = check-flat check-ir-top check-ir check-drc-top
 
 signoff:
 	@mkdir -p build; : > $(SIGNOFF_SUMMARY); status=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
+	  case " $(SIGNOFF_REUSE) " in *" $$name "*) \
+	    echo "$$name: reused, not run" | tee -a $(SIGNOFF_SUMMARY); return 0;; esac; \
 	  if "$$@"; then verdict=done; else verdict=FAILED; fi; \
 	  echo "$$name: $$verdict in $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_SUMMARY); \
 	  test $$verdict = done; }; \

@@ -87,8 +87,11 @@ part-stage: $(PART_SRAM_LEF)
 # paths that keep less than 2 ps of hold take a slower flavour, and cells
 # on paths that miss setup at the slow corner a faster one, of the same
 # footprint, so no wire moves, and the final report and GDS are written
-# again (flow/scripts/sce_part_vt_eco.tcl). The top and the own checks
-# take this database. (The ECO of runs 015 to 020, which rerouted, did not
+# again (flow/scripts/sce_part_vt_eco.tcl). A pin that a faster flavour
+# of its driver leaves over the slew limit then gets a buffer halfway
+# along its wire, whose nets alone are routed again
+# (flow/scripts/sce_part_eco_slew.tcl). The top and the own checks take
+# this database. (The ECO of runs 015 to 020, which rerouted, did not
 # come out clean and is gone; see runs/020.)
 PART_ECO_RESULTS = $(PART_WORK)/results/asap7/sce_part/eco
 
@@ -99,6 +102,8 @@ part-eco: $(PART_SRAM_LEF)
 	cp -p $(PART_RESULTS)/6_1_fill.odb $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.spef $(PART_ECO_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) part-stage PART_VARIANT=eco \
 	  PART_STAGE="run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/sce_part_vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco PART_SDC=$(PROJECT_ROOT)/constraints/sce_part.sdc"
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) part-stage PART_VARIANT=eco \
+	  PART_STAGE="run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/sce_part_eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew PART_SDC=$(PROJECT_ROOT)/constraints/sce_part.sdc"
 	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) part-stage PART_VARIANT=eco \
 	  PART_STAGE="do-6_report do-gds"
