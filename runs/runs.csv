@@ -77,3 +77,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 041,2026-12-29,sce_part,signoff,6.50,0,2.16,0,0,6040,"partition of make signoff run 135 (clean clone of 14ff265; partition inputs unchanged, run 040's figures), 11 threads, 53 min; signoff --record -j 6 at the new power-virus window: SIGNOFF FAIL on ir alone (1.019% VDD, 0.982% VSS against 0.8%, 55.60 mW), 26 checks passed, 26 min"
 135,2026-12-30,sce_top,signoff,5.15,0,9.26,0,0,5482,"make signoff in a clean clone of 14ff265 (crossings keep held answers across a core reset; testbench window streams every cycle), 11/8/6 threads, --record at both levels, 4 h 0 min: top SIGNOFF FAIL on ir (2.054% VDD, 2.363% VSS against 1.6%, 460.4 mW) and levels; tree step 4,854 hold buffers; own checks pass but check-ir (3.829% VDD, 4.173% VSS at 1.25x) and check-ir-top; check-flat +2.0 ps, boundary hold +28 ps"
 042,2026-12-30,sce_part,signoff,6.50,0,2.16,0,0,6040,"signoff run -j 12 on run 135's partition (run 041) from the same clone at b0a28d6 (pending rows for ir; design inputs of 14ff265): SIGNOFF OPEN, 27 checks passed, open ir (1.019% VDD, 0.982% VSS), record 18 of 18, 13 min; top --only levels then reads levels open"
+043,2026-12-30,sce_part,signoff,12.62,0,4.61,0,0,6058,"partition of make signoff run 136 (clean clone of cdd6cb2: M5 straps at 5.4 um), 11 threads, 72 min; signoff --record -j 6: SIGNOFF FAIL on electrical (u_bank_b_hi/_1321_/A2 331 ps against 320 at SS) and on ir's pending row alone (0.569% VDD, 0.556% VSS against 0.8%, 55.85 mW), 25 checks passed, 20 min"
+136,2026-12-30,sce_top,eco,5.90,0,7.39,,,,"make signoff in a clean clone of cdd6cb2 (partition M5, top M5 to M7 straps at 5.4 um), 11/8/6 threads, --record at both levels; stopped after top-eco for the partition's slew ECO: top built in 82 min, tree step 4,504 hold buffers and 132 at global route; figures are the flow's view after the top's ECO, not sign-off's"
+044,2026-12-30,sce_part,signoff,12.51,0,5.01,0,0,6058,"partition of make signoff run 137 (clone at 568bb48, run 136's partition build reused; part-eco with the slew ECO, 27 min): signoff --record -j 6: SIGNOFF PASS, 27 checks; IR 0.569% VDD, 0.556% VSS, 55.85 mW; worst slew 304.4 ps; 17 min"
+137,2026-12-30,sce_top,signoff,3.77,0,7.60,0,0,5457,"make signoff SIGNOFF_REUSE='part-build top-build' in run 136's clone at 568bb48, 11/8/6 threads, --record at both levels: partition run 044 SIGNOFF PASS; top SIGNOFF FAIL on ir's pending row alone (0.813% VDD, 1.112% VSS against 1.6%, 462.4 mW), 27 checks passed, 58 min; every own check passes, check-ir summed 1.726% VDD, 2.081% VSS at 1.25x; check-flat setup +1.0 ps, hold +7.0 ps, boundary +19 ps; handoff 90 files, 666 MB"

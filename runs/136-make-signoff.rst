@@ -1,0 +1,196 @@
+.. ======================================================================
+.. 136-make-signoff.rst
+.. Runs 136 and 137: the power grids for the power-virus load
+.. ======================================================================
+
+=====================================================================
+Runs 136 and 137: power grids for the power-virus load
+=====================================================================
+
+1 What changed, and why
+=======================
+
+Run 135 (commit 14ff265) measured power and static IR on the testbench's
+new power-virus window for the first time and missed IR at both levels:
+1.019% VDD and 0.982% VSS in the partition against 0.8%, over the
+multiplier, and 2.054% and 2.363% in the top against 1.6%, under the AXI
+read datapath at the spine's south end.
+
+Where the drop lies was read with OpenROAD's static drop analysis
+(``analyze_power_grid``) on run 135's routed databases, with the kit's
+layer resistances as ``scripts/top_ir.py`` takes them and sign-off's
+per-instance powers (4 mW added for each SRAM). It reproduced sign-off's
+figures (partition 1.02% and 0.98%, top 2.04% and 2.36%). With one
+layer's resistance set to zero at a time, most of both drops lay in the
+M1 and M2 rails, the M5 straps and the M2 to M5 via stacks, not in the
+bump mesh. Each grid was then rebuilt by pdngen on run 135's placement
+and analysed the same way:
+
+=====================================  ==========  ==========
+grid (run 135's placement)             VDD         VSS
+=====================================  ==========  ==========
+partition as built (M5 at 10.8 um)     1.02%       0.98%
+partition, M5 at 7.2 um                0.63%       0.63%
+partition, M5 at 5.4 um                0.48%       0.49%
+top as built                           2.04%       2.36%
+top, M5 at 5.4 um                      1.25%       1.76%
+top, M5 and M6 at 5.4 um               1.01%       1.52%
+top, M5, M6 and M7 at 5.4 um           0.80%       1.26%
+=====================================  ==========  ==========
+
+Global route on the same placements kept zero overflow with the denser
+grids (partition M5 usage from 8.1% to 8.6%, wire length +0.3%).
+These probes ran outside the repository on copies of the databases;
+their figures are estimates and are not sign-off's.
+
+Commit cdd6cb2 put the M5 straps of the partition at 5.4 um (its M6
+supply pins stay at 10.8 um) and the top's M5, M6 and M7 straps at
+5.4 um. No clock buffer was moved or slowed for IR, and no via rule
+changed.
+
+2 Run 136: make signoff of commit cdd6cb2
+=========================================
+
+``make signoff FLOW_CORES_SIGNOFF=11 TOP_CORES_SIGNOFF=8
+SIGNOFF_PART_JOBS=6 SIGNOFF_PART_FLAGS=--record SIGNOFF_TOP_FLAGS=--record``
+ran in a clean clone of commit cdd6cb2, with an empty ``build/`` and an
+empty HOME under ``env -i``, from 02:50 on 2026-12-30:
+
+.. code-block:: text
+
+   part-build: done in 72 min
+   part-eco: done in 3 min
+   top-views: done in 1 min
+   signoff sce_part: SIGNOFF FAIL sce_part (not signed off): 25 passed; failed: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record in 20 min
+   top-build: done in 82 min
+   top-eco: done in 9 min
+
+The partition (run 043) passed IR: 0.569% VDD and 0.556% VSS against
+0.8%, both at ``clkbuf_leaf_11_u_gfmul/gated_clk`` at (145.15, 29.16) um,
+at 55.85 mW. Its ``ir`` item failed only because ``signoff/pending``
+still listed it ("nothing fails under the pending row sce_part:ir: remove
+the row"); the row went in commit 568bb48. Setup was +12.62 ps at SS and
+hold +4.61 ps at FF, wire length 462,752 um.
+
+Its ``electrical`` item failed on one pin at SS: ``u_bank_b_hi/_1321_/A2``
+at 331 ps against 320 ps. Placement repair's BUFx3 ``place4705``, beside
+its driver at (78, 46) um, drives 121 um of wire to that one load at
+(199, 50) um, and the threshold-voltage ECO's faster flavour took the
+slew only from 344 to 331 ps. Run 135 had no pin over the limit; why
+placement repair left this wire in run 136 was not read.
+
+The top built in 82 min; its tree step put in 4,504 hold buffers and
+global route 132 more. The top's ECO added the mesh straps and took setup
+from -59.51 ps to +5.90 ps in the flow's view (hold +7.39 ps).
+
+Run 136 was stopped after ``top-eco``, since the partition needed a new
+ECO step; its top was not signed off.
+
+3 The slew ECO (commit d29880b)
+===============================
+
+``make part-eco`` now runs ``flow/scripts/sce_part_eco_slew.tcl`` after
+the threshold-voltage ECO: for each pin still over the slew limit it puts
+a BUFx4 halfway along the straight line from driver to pin, legalizes it
+with every other cell locked, routes the two touched nets again and
+places the fillers again. It is a scripted stage of the ECO and runs in
+every ``make signoff``.
+
+``make signoff`` also takes ``SIGNOFF_REUSE``, which names build steps
+that are skipped, the results already in ``build/`` standing for them.
+
+4 Run 137: the ECO and sign-off on run 136's builds
+===================================================
+
+In the same clone, pulled to commit 568bb48 (the ECO script and the
+partition's pending row; the design's other inputs as in cdd6cb2), with
+run 136's ``build/``:
+
+``make signoff SIGNOFF_REUSE="part-build top-build" FLOW_CORES_SIGNOFF=11
+TOP_CORES_SIGNOFF=8 SIGNOFF_PART_JOBS=6 SIGNOFF_PART_FLAGS=--record
+SIGNOFF_TOP_FLAGS=--record`` from 06:20 on 2026-12-30:
+
+.. code-block:: text
+
+   part-build: reused, not run
+   part-eco: done in 27 min
+   top-views: done in 1 min
+   top-build: reused, not run
+   top-eco: done in 8 min
+   signoff sce_part: SIGNOFF PASS sce_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record in 17 min
+   own-checks-early: done in 26 min
+   signoff sce_top: SIGNOFF FAIL sce_top (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record in 58 min
+   own-checks-late: done in 17 min
+   timing-record: done in 0 min
+   handoff: done in 1 min
+
+The slew ECO put ``u_bank_b_hi/eco_slew_buf_010548`` at (138.456, 48.06)
+um and routed the nets ``u_bank_b_hi/net4704`` and
+``u_bank_b_hi/eco_slew_net_010547`` again.
+
+The partition (run 044) ends **SIGNOFF PASS**, 27 checks:
+
+=====================================  ================  ================
+figure                                 run 041           run 044
+=====================================  ================  ================
+setup at SS                            +6.50 ps          +12.51 ps
+hold at FF                             +2.16 ps          +5.01 ps
+worst slew at SS (limit 320 ps)        (under)           304.4 ps
+wire length                            455,555 um        462,716 um
+cell area                              6,039.9 um2       6,057.7 um2
+power at the workload                  55.60 mW          55.85 mW
+static IR, VDD (limit 0.8%)            1.019%            0.569%
+static IR, VSS (limit 0.8%)            0.982%            0.556%
+=====================================  ================  ================
+
+The top passed every check but ``ir``, and its ``ir`` item failed only on
+the pending row, which was still listed:
+
+.. code-block:: text
+
+   pass drop/VDD: 0.81286 % (at most 1.6), 5.69 mV at clkbuf_4_13_0_g_row[2].u_row_station/load_clock (371.736, 153.9)
+   pass drop/VSS: 1.1121 % (at most 1.6), 7.79 mV at hold9026 (366.039, 15.39)
+   fail pending/*: nothing fails under the pending row sce_top:ir: remove the row
+
+=====================================  ================  ================
+figure                                 run 135           run 137
+=====================================  ================  ================
+setup at SS                            +5.15 ps          +3.77 ps
+hold at FF                             +9.26 ps          +7.60 ps
+wire length                            656,899 um        659,486 um
+cell area                              5,482.2 um2       5,457.4 um2
+power at the workload, with the        460.4 mW          462.4 mW
+partitions
+static IR, VDD (limit 1.6%)            2.054%            0.813%
+static IR, VSS (limit 1.6%)            2.363%            1.112%
+=====================================  ================  ================
+
+Every own check passed. ``check-ir``, at 1.25 times the workload:
+
+.. code-block:: text
+
+   PASS     sce_part VDD   0.711 % (4.98 mV of 0.700 V) at 1.25x, limit 1.0 %, at (145.10, 29.16) um FILLER_106_2675/VDD on M1
+   PASS     sce_part VSS   0.695 % (4.87 mV of 0.700 V) at 1.25x, limit 1.0 %, at (145.15, 29.43) um clkbuf_leaf_11_u_gfmul/gated_clk/VSS on M1
+   PASS     sce_top VDD    1.016 % (7.11 mV of 0.700 V) at 1.25x, limit 2.0 %, at (371.74, 153.90) um clkbuf_4_13_0_g_row\[2\].u_row_station\/load_clock/VDD on M1
+   PASS     sce_top VSS    1.386 % (9.70 mV of 0.700 V) at 1.25x, limit 2.0 %, at (366.04, 15.39) um hold9026/VSS on M1
+   PASS     sum VDD        0.711 % + 1.016 % = 1.726 % at 1.25x, limit 3.0 %
+   PASS     sum VSS        0.695 % + 1.386 % = 2.081 % at 1.25x, limit 3.0 %
+
+``check-ir-top`` read 0.812% VDD and 1.109% VSS at the workload.
+``check-flat`` passed in 942 s: setup +1.0 ps at slow, hold +7.0 ps at
+fast and +23.0 ps at slow; across the boundary hold +19 ps at fast and
+setup +132 ps at slow. The SLVT shares were 19.72% of 42,726 partition
+cells and 20.97% of 38,133 top cells; the scan chains flushed (4 of 1,284
+to 1,285 flops, 16 of 2,822 to 2,972); BIST faults, gate-level MBIST and
+TAP, the floorplan, the SRAM strip and the top's SRAM bars passed. The
+hand-off had 90 files, 666 MB.
+
+The top of run 137 was built by run 136 against the views of the
+partition before the slew ECO. The views written after it keep the same
+LEF and differ from the earlier ones by about 0.1 ps in their arcs and
+0.1 um2 in area; the top's ECO, its sign-off and the flat timing of
+``check-flat`` all read the partition after the slew ECO.
+
+Both levels ran with ``--record``; ``runs/signoff.csv`` holds what they
+wrote (commit 2feb120). Commit 61f3fae removed the IR rows of the top
+and of ``check-ir`` and ``check-ir-top`` from ``signoff/pending``.
