@@ -14,87 +14,85 @@ loads one 512-bit beat a cycle and stores one beat every 10 cycles. The specific
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 135 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 137 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
-Both levels are **not signed off**. `make signoff` run 135, in a clean
-clone of commit 14ff265 with an empty `build/` and an empty HOME,
-measured power and static IR on the testbench's new power-virus window,
-in which every partition evaluates while an R beat is taken on every
-`clk` cycle (`runs/135-make-signoff.rst`). Each level fails only on
-static IR, which `signoff/pending` lists with its figure, and the top's
-`levels` item follows the partition's verdict:
+The partition `sce_part` is **signed off**; the top `sce_top` is **not
+signed off**, since no sign-off run has read it since its last pending row
+went. Both were built by `make signoff` run 136 of commit cdd6cb2, whose
+power grids are denser for the testbench's power-virus window, in a clean
+clone with an empty `build/` and an empty HOME. The partition's final
+database then took a new slew ECO step, and both levels were signed off
+in run 137 (commit 568bb48, which reused run 136's builds). Records:
+`runs/136-make-signoff.rst`.
 
-- The partition `sce_part` (run 041) ends **SIGNOFF FAIL** on `ir`
-  alone, 26 checks passed: 1.019% VDD and 0.982% VSS against 0.8%, at
-  55.60 mW.
-- The top `sce_top` ends **SIGNOFF FAIL** on `ir` (2.054% VDD and 2.363%
-  VSS against 1.6%, at 460.4 mW with its partitions) and on `levels`,
-  since the partition's run failed; 26 checks passed, with setup +5.15 ps
-  at SS and hold +9.26 ps at FF.
-- Both levels ran with `--record`, and `runs/signoff.csv` holds the
-  figures they recorded (commit 6b2f3f3).
-- With the IR rows in `signoff/pending`, the partition's sign-off run
-  again on run 135's build ends **SIGNOFF OPEN**, open `ir` alone, 27
-  checks passed, record 18 of 18 (run 042). The top's `levels` item then
-  reads open (`--only levels`); the top's whole run was not repeated.
-- Own checks: every one passes but the IR checks, `check-ir` (3.829%
-  VDD and 4.173% VSS summed at 1.25 times, against 3%) and
-  `check-ir-top`, which are listed in `signoff/pending` too. `check-flat`
-  passes (hold +2.0 ps at the fast corner, +28 ps across the partitions'
-  boundary).
+- The partition (run 044, in run 137) ends **SIGNOFF PASS**, 27 checks:
+  setup +12.51 ps at SS, hold +5.01 ps at FF, static IR 0.569% VDD and
+  0.556% VSS against 0.8%, at 55.85 mW.
+- The top ends SIGNOFF FAIL in run 137 on one item, `ir`, and only
+  because `signoff/pending` still listed it: static IR 0.813% VDD and
+  1.112% VSS against 1.6%, at 462.4 mW with its partitions. Its other 27
+  items pass: setup +3.77 ps at SS, hold +7.60 ps at FF. Commit 61f3fae
+  removed the row.
+- Every own check passes in run 137, among them `check-ir` (summed at
+  1.25 times the workload: 1.726% VDD and 2.081% VSS against 3%) and
+  `check-flat` (setup +1.0 ps at the slow corner, hold +7.0 ps at the
+  fast corner, +19 ps across the partitions' boundary).
+- Both levels ran with `--record` in run 137, and `runs/signoff.csv`
+  holds the figures they recorded (commit 2feb120).
 
-No power grid change has been made for the new load, so the IR items
-stay open. A probe of the top's mesh with 40% more strap metal took only
-0.09 points off VDD (run record, section 6), so the top's drop now lies
-in the AXI read-data cells and their clock buffers, not in the mesh. Release 1.1 (commit 516ce39 with `make signoff` run 133) was
-signed off on the testbench's earlier window, whose partitions evaluated
-on 48% of its cycles, and its core reset could change an APB answer that
-`pclk` was taking. Run 135 carries the repair of that crossing (commit
-14ff265).
+Run 137's top was built in run 136 against the partition's views before
+the slew ECO; the views after it keep the same LEF and differ by about
+0.1 ps in their arcs. The top's ECO, its sign-off and the flat timing
+read the partition after the ECO. A `make signoff` that reuses nothing
+has not been run on this design, so no release is made from it. Release
+1.1 (commit 516ce39 with `make signoff` run 133) was signed off on the
+testbench's earlier window, whose partitions evaluated on 48% of its
+cycles, and its core reset could change an APB answer that `pclk` was
+taking.
 
-The RTL was frozen at commit d19f247. Three changes have been made since,
+The RTL was frozen at commit d19f247. Four changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
 assertion armed at the first reset (commit a7f96a4, gate-level simulation
 from random starts), the DMA's registered zero flag (commit dd7be3b,
-setup at the top in run 113, proved by `make formal`), and the
-multiplier written without self-instantiating modules (commit 6b82a2d,
-the four-state check's Icarus time-out on the whole top; proved equal to
-the earlier code by a Yosys equivalence run, `tests/README.rst` section
-1.9). The fourth, the crossings' held answers kept across a reset of
-the core clock (commit 14ff265), followed a report of a wrong APB answer
-under `rst_n`; run 135 includes all four.
+setup at the top in run 113, proved by `make formal`), the multiplier
+written without self-instantiating modules (commit 6b82a2d, the
+four-state check's Icarus time-out on the whole top; proved equal to the
+earlier code by a Yosys equivalence run, `tests/README.rst` section 1.9),
+and the crossings' held answers kept across a reset of the core clock
+(commit 14ff265), after a report of a wrong APB answer under `rst_n`.
+Runs 136 and 137 include all four.
 
 ## Targets and results
 
-Every figure comes from `make signoff` run 135 of commit 14ff265: the
-partition's from its run 041, the top's and the own checks' from run 135
-itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
-come from `signoff run` with extracted parasitics at SS, TT and FF and 5%
-OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
+Every figure comes from `make signoff` run 137: the partition's from its
+run 044, the top's and the own checks' from run 137 itself (records in
+`runs/`, table in `runs/runs.csv`). Sign-off figures come from `signoff
+run` with extracted parasitics at SS, TT and FF and 5% OCV. IR figures
+are estimates, since each SRAM is taken at 4 mW.
 
-| target | specification | measured (run 135) |
+| target | specification | measured (run 137) |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.50 ps; top +5.15 ps in func and mbist, +168.68 ps in shift |
-| hold at FF, TT and SS | slack >= 0 | partition +2.16 ps (FF), +16.93 ps (TT), +23.81 ps (SS); top +9.26 ps (FF), +17.49 ps (TT), +26.72 ps (SS) |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 21.9 ps; top 34.6 ps |
-| clock-pin slew at TT | at most 60 ps | partition 27.8 ps; top 41.0 ps |
-| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +12.51 ps; top +3.77 ps in func and mbist, +131.94 ps in shift |
+| hold at FF, TT and SS | slack >= 0 | partition +5.01 ps (FF), +17.89 ps (TT), +30.20 ps (SS); top +7.60 ps (FF), +15.76 ps (TT), +14.45 ps (SS) |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 38.1 ps; top 25.6 ps (both at SS) |
+| clock-pin slew at TT | at most 60 ps | partition 27.2 ps; top 25.8 ps |
+| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels; worst slew 304.4 ps (partition) and 292.6 ps (top) at SS |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 29 of 30 and 16 of 20, top 28 of 30 and 16 of 20 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside) |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,282 placed |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside), 42,726 placed |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,133 placed |
 | outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met |
-| SLVT share | at most 32% of cells | partition 19.69%, top 20.97% (`make check-vt`) |
+| SLVT share | at most 32% of cells | partition 19.72%, top 20.97% (`make check-vt`) |
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,822 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
-| power at the workload | (for IR) | partition 55.60 mW, top 460.4 mW with its partitions |
-| static IR drop at workload power | partition 0.8%, top 1.6% | **missed**: partition 1.019% VDD, 0.982% VSS; top 2.054% VDD, 2.363% VSS |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | **missed**: 3.829% VDD, 4.173% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
+| power at the workload | (for IR) | partition 55.85 mW, top 462.4 mW with its partitions |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.569% VDD, 0.556% VSS (run 044); top 0.813% VDD, 1.112% VSS |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 1.726% VDD, 2.081% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
 | SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
-| flat timing across both levels | slack >= 0 | setup +2.0 ps (slow); hold +2.0 ps (fast), +20.0 ps (slow); across the boundary hold +28 ps (fast), setup +116 ps (slow) (`make check-flat`) |
+| flat timing across both levels | slack >= 0 | setup +1.0 ps (slow); hold +7.0 ps (fast), +23.0 ps (slow); across the boundary hold +19 ps (fast), setup +132 ps (slow) (`make check-flat`) |
 
 ## Closed
 
@@ -131,27 +129,33 @@ OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
 - The top's drc passes with the SRAM grid's vias given legal M4
   enclosures (commit 3b03d9c), and its IR item passes on the abstract's
   supply pieces (commit cb08c72); no `tool:` row is left.
-- The partition's IR is met without slowing any clock buffer (commit
-  2a60622), and the SRAM clock taps put no hold cell on an SRAM input
-  (commit 92e3b89).
+- Static IR is met at the power-virus window, in which every partition
+  evaluates while an R beat is taken on every `clk` cycle and which draws
+  31% more than the window of release 1.1: the partition's M5 straps lie
+  at 5.4 um, and the top's M5, M6 and M7 straps at 5.4 um (commit
+  cdd6cb2). No clock buffer is slowed for IR, and the SRAM clock taps put
+  no hold cell on an SRAM input (commit 92e3b89).
+- The partition's ECO puts a buffer halfway along any wire still over
+  the slew limit after its threshold-voltage pass
+  (`flow/scripts/sce_part_eco_slew.tcl`, commit d29880b); in run 137 it
+  mended one pin at 331 ps against 320 ps.
 - The four-state check passes on the whole-top RTL with the recoded
   multiplier.
 
 ## Open
 
-- Static IR at the power-virus window, at both levels and summed (table
-  above, `signoff/pending`). The window now draws 31% more than the one
-  that the grids were signed off at. The partition's worst points lie in
-  its multiplier, whose gated clock now runs on every cycle, and the
-  top's on the AXI read-data cells at the south end of the spine. No
-  strap, via or clock-buffer change has been tried for this load yet.
+- No `make signoff` that reuses nothing has been run on this design:
+  run 137 reused run 136's builds, and its top was placed and routed
+  against the partition's views from before the slew ECO (about 0.1 ps
+  apart in their arcs, the same LEF).
 - The top's synthesized netlist holds 32.02% SLVT cells, over the limit
   that `make ci` applies to it where the top has no final database
   (`signoff/pending`); the final top holds 20.97%.
-- The top's tree step puts in many hold cells: 4,854 in run 135, 3,672
-  in run 133, 6,649 in run 130 (5,623 in run 129, 3,016 in run 119); why
-  the count moves was not read, and run 135's top took 96 min to build
-  against 62. Read by query on run 130's tree-step
+- The top's tree step puts in many hold cells: 4,504 in run 136, 4,854
+  in run 135, 3,672 in run 133, 6,649 in run 130 (5,623 in run 129,
+  3,016 in run 119); why the count moves was not read, and the top took
+  82 min to build in run 136 and 96 min in run 135, against 62 in run
+  133. Read by query on run 130's tree-step
   database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
   the scan-in pin of a top flop: the flow's view leaves `scan_en` free so
   that shift paths get hold repair (`constraints/sce_top.sdc`), and
@@ -169,6 +173,9 @@ OCV. IR figures are estimates, since each SRAM is taken at 4 mW.
   `tests/README.rst`, section 3.
 - The partition is 40% and the top 67% over their planned cell counts,
   inside the sign-off ceilings (`doc/spec.rst`, sections 1, 4.1 and 5).
+- `flow/scripts/sce_part_rename_sram_buffers.tcl` stays in the tree for
+  partition databases built before commit 459747a, which gave each SRAM
+  clock buffer its net's name; no build or CI step runs it.
 
 ## Tools
 
