@@ -104,7 +104,9 @@ top-final: $(TOP_PART_VIEWS)
 # mesh on M8 and M9 (sce_top_mesh.tcl), which leaves every signal wire as
 # it is, cells on paths that miss setup take a faster threshold-voltage
 # flavour of the same footprint (sce_top_vt_eco.tcl), which moves no wire
-# either, and the final report and GDS follow.
+# either, a register clock pin still over the clock slew limit gets a
+# buffer of its own on its branch (sce_top_eco_clock_slew.tcl), and the
+# final report and GDS follow.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sce_top/eco
 # Sign-off's own extraction of the routed top, per corner, which the timing
 # sessions read in place of the flow's single SPEF.
@@ -127,6 +129,8 @@ top-eco: $(TOP_PART_VIEWS)
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-stage TOP_VARIANT=eco \
 	  TOP_STAGE="run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/sce_top_vt_eco.tcl RUN_LOG_NAME_STEM=6_vt_eco"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-stage TOP_VARIANT=eco \
+	  TOP_STAGE="run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/sce_top_eco_clock_slew.tcl RUN_LOG_NAME_STEM=6_eco_clock_slew"
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-stage TOP_VARIANT=eco \
 	  TOP_STAGE="do-6_report do-gds"
 

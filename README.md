@@ -216,7 +216,7 @@ documents changed. With a PATH that leads to the system's Python 3.13 instead,
 | `make bench`, `make unit`, `make formal` | the top-level testbench, the unit benches, the RTL proofs |
 | `make model-test`, `make cases` | the reference model's tests, and `tests/cases/` regenerated from the model |
 | `make part-final`, `make part-eco` | the partition to GDS, and its threshold-voltage ECO for hold, setup and slew, which gives its final database (variant `eco`) |
-| `make top-abstract`, `make top-final`, `make top-eco` | the partition's views for the top, the top to GDS, and its ECO (mesh straps, then a threshold-voltage setup ECO) |
+| `make top-abstract`, `make top-final`, `make top-eco` | the partition's views for the top, the top to GDS, and its ECO (mesh straps, a threshold-voltage setup ECO, then a buffer for any register clock pin over the clock slew limit) |
 
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
