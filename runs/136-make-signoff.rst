@@ -1,10 +1,10 @@
 .. ======================================================================
 .. 136-make-signoff.rst
-.. Runs 136 and 137: the power grids for the power-virus load
+.. Runs 136 to 139: the power grids for the power-virus load
 .. ======================================================================
 
 =====================================================================
-Runs 136 and 137: power grids for the power-virus load
+Runs 136 to 139: power grids for the power-virus load
 =====================================================================
 
 1 What changed, and why
@@ -194,3 +194,120 @@ LEF and differ from the earlier ones by about 0.1 ps in their arcs and
 Both levels ran with ``--record``; ``runs/signoff.csv`` holds what they
 wrote (commit 2feb120). Commit 61f3fae removed the IR rows of the top
 and of ``check-ir`` and ``check-ir-top`` from ``signoff/pending``.
+
+5 Runs 138 and 139: make signoff reusing nothing
+================================================
+
+Run 138, the same command in a clean clone of commit 61f3fae from 20:33
+on 2026-12-30, was cut off during the top's build when its machine was
+shut down; its partition (run 045) had ended SIGNOFF PASS with the
+figures of run 046 below, to the last digit.
+
+Run 139 is ``make signoff FLOW_CORES_SIGNOFF=11 TOP_CORES_SIGNOFF=8
+SIGNOFF_PART_JOBS=6 SIGNOFF_PART_FLAGS=--record SIGNOFF_TOP_FLAGS=--record``
+in a clean clone of commit 31a29a1 (design inputs as in 61f3fae), with an
+empty ``build/`` and an empty HOME under ``env -i``, on a new machine,
+from 22:49 on 2026-12-30 to 02:46 on 2026-12-31 (3 h 57 min):
+
+.. code-block:: text
+
+   part-build: done in 55 min
+   part-eco: done in 22 min
+   top-views: done in 1 min
+   signoff sce_part: SIGNOFF PASS sce_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record in 18 min
+   top-build: done in 75 min
+   top-eco: done in 20 min
+   own-checks-early: done in 18 min
+   signoff sce_top: SIGNOFF FAIL sce_top (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record in 49 min
+   own-checks-late: done in 15 min
+   timing-record: done in 0 min
+   handoff: done in 0 min
+
+The partition (run 046) ends **SIGNOFF PASS**, 27 checks. Its slew ECO
+found no pin over the limit.
+
+=====================================  ================  ================
+figure                                 run 044           run 046
+=====================================  ================  ================
+setup at SS                            +12.51 ps         +6.13 ps
+hold at FF                             +5.01 ps          +2.97 ps
+worst slew at SS (limit 320 ps)        304.4 ps          273.0 ps
+port-register skew at SS               38.1 ps           30.9 ps
+wire length                            462,716 um        462,374 um
+cell area                              6,057.7 um2       6,052.5 um2
+power at the workload                  55.85 mW          55.83 mW
+static IR, VDD (limit 0.8%)            0.569%            0.571%
+static IR, VSS (limit 0.8%)            0.556%            0.558%
+=====================================  ================  ================
+
+Run 044's partition came from run 136's build, made against the same
+inputs at the same thread count; why its slacks differ from run 046's was
+not read.
+
+The top's tree step put in 6,662 hold buffers and global route 200 more
+(run 136: 4,504 and 132). The top's ECO took setup from -21.66 ps to
++6.39 ps in the flow's view (hold +8.58 ps) and added 165 straps and
+10,962 via arrays. Sign-off failed one item, the clock-pin slew at TT:
+
+.. code-block:: text
+
+   fail slew/func/TT: 61.531 ps (at most 60), u_dist/g_lane[1].lane_word[0]$_DFF_P_/CLK; 1 of 6403 pins over
+
+That register lies 49 um north of its leaf buffer
+``clkbuf_4_9__f_u_dist/g_lane[1].lane_clock`` (BUFx12), whose seven
+other loads lie within 13 um of it. Every other top item passed:
+
+=====================================  ================  ================
+figure                                 run 137           run 139
+=====================================  ================  ================
+setup at SS                            +3.77 ps          +5.83 ps
+hold at FF                             +7.60 ps          +8.52 ps
+port-register skew at SS (clk)         25.6 ps           33.4 ps
+wire length                            659,486 um        664,079 um
+cell area                              5,457.4 um2       5,470.3 um2
+power at the workload, with the        462.4 mW          462.4 mW
+partitions
+static IR, VDD (limit 1.6%)            0.813%            0.796%
+static IR, VSS (limit 1.6%)            1.112%            1.095%
+=====================================  ================  ================
+
+Every own check passed. ``check-ir``, at 1.25 times the workload:
+
+.. code-block:: text
+
+   PASS     sce_part VDD   0.713 % (4.99 mV of 0.700 V) at 1.25x, limit 1.0 %, at (145.10, 29.16) um FILLER_106_2675/VDD on M1
+   PASS     sce_part VSS   0.697 % (4.88 mV of 0.700 V) at 1.25x, limit 1.0 %, at (145.15, 29.43) um clkbuf_leaf_11_u_gfmul/gated_clk/VSS on M1
+   PASS     sce_top VDD    0.985 % (6.89 mV of 0.700 V) at 1.25x, limit 2.0 %, at (356.99, 3.78) um clkbuf_leaf_35_u_axi_master\/read_data_clock/VDD on M1
+   PASS     sce_top VSS    1.365 % (9.55 mV of 0.700 V) at 1.25x, limit 2.0 %, at (361.42, 13.23) um clkbuf_leaf_31_u_axi_master\/read_data_clock/VSS on M1
+   PASS     sum VDD        0.713 % + 0.985 % = 1.698 % at 1.25x, limit 3.0 %
+   PASS     sum VSS        0.697 % + 1.365 % = 2.062 % at 1.25x, limit 3.0 %
+
+``check-ir-top`` read 0.788% VDD and 1.092% VSS at the workload.
+``check-flat`` passed in every mode: setup +1.0 ps at slow, hold +3.0 ps
+at fast and +25.0 ps at slow; across the boundary hold +23 ps at fast and
+setup +203 ps at slow. The SLVT shares were 19.74% of 42,652 partition
+cells and 21.12% of 38,162 top cells; the scan chains flushed (4 of 1,284
+to 1,285 flops, 16 of 2,822 to 2,972); BIST faults, gate-level MBIST and
+TAP, the floorplan, the SRAM strip and the top's SRAM bars passed. The
+hand-off had 90 files, 666 MB.
+
+Both levels ran with ``--record``; ``runs/signoff.csv`` holds what they
+wrote.
+
+6 The clock slew ECO (commit 205e0a3)
+=====================================
+
+``make top-eco`` now runs ``flow/scripts/sce_top_eco_clock_slew.tcl``
+after the threshold-voltage ECO: each register clock pin of the top (the
+partitions' clock pins aside) whose slew at the flow's slow corner exceeds
+60 ps gets a BUFx4 halfway along the line from its leaf buffer, legalized
+with every other cell locked; the two nets are routed again and the
+fillers placed again.
+
+Trial 140 ran the step by ``make -f flow/top.mk top-stage`` on a copy of
+run 139's top after its threshold-voltage ECO. It found that one pin, at
+67.7 ps at the slow corner, put ``eco_clkslew_buf_012790`` at (390.204,
+65.07) um and routed clean in 3 passes (23 min with 4 threads). On the
+flow's extraction of the result the pin's slew is 29.5 ps at the slow
+corner, the register's own hold slack 42.6 ps (46.7 ps before), and the
+worst hold 8.48 ps (8.51 ps before).

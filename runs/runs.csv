@@ -81,3 +81,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 136,2026-12-30,sce_top,eco,5.90,0,7.39,,,,"make signoff in a clean clone of cdd6cb2 (partition M5, top M5 to M7 straps at 5.4 um), 11/8/6 threads, --record at both levels; stopped after top-eco for the partition's slew ECO: top built in 82 min, tree step 4,504 hold buffers and 132 at global route; figures are the flow's view after the top's ECO, not sign-off's"
 044,2026-12-30,sce_part,signoff,12.51,0,5.01,0,0,6058,"partition of make signoff run 137 (clone at 568bb48, run 136's partition build reused; part-eco with the slew ECO, 27 min): signoff --record -j 6: SIGNOFF PASS, 27 checks; IR 0.569% VDD, 0.556% VSS, 55.85 mW; worst slew 304.4 ps; 17 min"
 137,2026-12-30,sce_top,signoff,3.77,0,7.60,0,0,5457,"make signoff SIGNOFF_REUSE='part-build top-build' in run 136's clone at 568bb48, 11/8/6 threads, --record at both levels: partition run 044 SIGNOFF PASS; top SIGNOFF FAIL on ir's pending row alone (0.813% VDD, 1.112% VSS against 1.6%, 462.4 mW), 27 checks passed, 58 min; every own check passes, check-ir summed 1.726% VDD, 2.081% VSS at 1.25x; check-flat setup +1.0 ps, hold +7.0 ps, boundary +19 ps; handoff 90 files, 666 MB"
+045,2026-12-30,sce_part,signoff,6.13,0,2.97,0,0,6052,"partition of make signoff run 138 (clean clone of 61f3fae, 11 threads): signoff --record -j 6: SIGNOFF PASS, 27 checks, with run 046's figures; the run was cut off during the top's build when its machine was shut down"
+046,2026-12-30,sce_part,signoff,6.13,0,2.97,0,0,6052,"partition of make signoff run 139 (clean clone of 31a29a1, nothing reused), 11 threads, build 55 min, ECO 22 min (no slew buffer needed): signoff --record -j 6: SIGNOFF PASS, 27 checks; IR 0.571% VDD, 0.558% VSS, 55.83 mW; worst slew 273.0 ps; 18 min"
+139,2026-12-31,sce_top,signoff,5.83,0,8.52,0,0,5470,"make signoff in a clean clone of 31a29a1 with empty build/ and HOME, nothing reused, 11/8/6 threads, --record at both levels, 3 h 57 min: partition run 046 SIGNOFF PASS; top SIGNOFF FAIL on clocks alone (clock-pin slew 61.5 ps against 60 ps at TT on u_dist/g_lane[1].lane_word[0], 1 of 6403 pins), 27 checks passed, IR 0.796% VDD, 1.095% VSS, 462.4 mW; tree step 6,662 hold buffers; every own check passes, check-ir summed 1.698% VDD, 2.062% VSS at 1.25x; check-flat setup +1.0 ps, hold +3.0 ps, boundary +23 ps"
