@@ -19,38 +19,37 @@ register and port interface `doc/interface.rst`, and the hand-off notes
 ## Status
 
 The partition `sce_part` is **signed off**; the top `sce_top` is **not
-signed off**, since no sign-off run has read it since its last pending row
-went. Both were built by `make signoff` run 136 of commit cdd6cb2, whose
-power grids are denser for the testbench's power-virus window, in a clean
-clone with an empty `build/` and an empty HOME. The partition's final
-database then took a new slew ECO step, and both levels were signed off
-in run 137 (commit 568bb48, which reused run 136's builds). Records:
-`runs/136-make-signoff.rst`.
+signed off**. Both were built and judged by `make signoff` run 139 of
+commit 31a29a1, in a clean clone with an empty `build/` and an empty
+HOME, reusing nothing (3 h 57 min). Records:
+`runs/136-make-signoff.rst`, section 5.
 
-- The partition (run 044, in run 137) ends **SIGNOFF PASS**, 27 checks:
-  setup +12.51 ps at SS, hold +5.01 ps at FF, static IR 0.569% VDD and
-  0.556% VSS against 0.8%, at 55.85 mW.
-- The top ends SIGNOFF FAIL in run 137 on one item, `ir`, and only
-  because `signoff/pending` still listed it: static IR 0.813% VDD and
-  1.112% VSS against 1.6%, at 462.4 mW with its partitions. Its other 27
-  items pass: setup +3.77 ps at SS, hold +7.60 ps at FF. Commit 61f3fae
-  removed the row.
-- Every own check passes in run 137, among them `check-ir` (summed at
-  1.25 times the workload: 1.726% VDD and 2.081% VSS against 3%) and
-  `check-flat` (setup +1.0 ps at the slow corner, hold +7.0 ps at the
-  fast corner, +19 ps across the partitions' boundary).
-- Both levels ran with `--record` in run 137, and `runs/signoff.csv`
-  holds the figures they recorded (commit 2feb120).
+- The partition (run 046) ends **SIGNOFF PASS**, 27 checks: setup
+  +6.13 ps at SS, hold +2.97 ps at FF, static IR 0.571% VDD and 0.558%
+  VSS against 0.8%, at 55.83 mW.
+- The top ends **SIGNOFF FAIL** on one item, `clocks`: the clock pin of
+  one register, `u_dist/g_lane[1].lane_word[0]`, 49 um from its leaf
+  buffer, has a 61.5 ps edge at TT against the 60 ps limit. Its other 27
+  items pass: setup +5.83 ps at SS, hold +8.52 ps at FF, static IR
+  0.796% VDD and 1.095% VSS against 1.6%, at 462.4 mW with its
+  partitions.
+- Every own check passes in run 139, among them `check-ir` (summed at
+  1.25 times the workload: 1.698% VDD and 2.062% VSS against 3%) and
+  `check-flat` (setup +1.0 ps at the slow corner, hold +3.0 ps at the
+  fast corner, +23 ps across the partitions' boundary).
+- Both levels ran with `--record`, and `runs/signoff.csv` holds the
+  figures they recorded.
 
-Run 137's top was built in run 136 against the partition's views before
-the slew ECO; the views after it keep the same LEF and differ by about
-0.1 ps in their arcs. The top's ECO, its sign-off and the flat timing
-read the partition after the ECO. A `make signoff` that reuses nothing
-has not been run on this design, so no release is made from it. Release
-1.1 (commit 516ce39 with `make signoff` run 133) was signed off on the
-testbench's earlier window, whose partitions evaluated on 48% of its
-cycles, and its core reset could change an APB answer that `pclk` was
-taking.
+The top's ECO now ends with a clock slew step
+(`flow/scripts/sce_top_eco_clock_slew.tcl`, commit 205e0a3), which
+buffers a register clock pin over the limit on its own branch. Run on a
+copy of run 139's top (trial 140), it took that pin from 67.7 ps to
+29.5 ps at the slow corner on the flow's extraction, with worst hold
+8.48 ps against 8.51 ps before; no `make signoff` has run with it, so no
+release is made from this commit. Release 1.1 (commit 516ce39 with
+`make signoff` run 133) was signed off on the testbench's earlier
+window, whose partitions evaluated on 48% of its cycles, and its core
+reset could change an APB answer that `pclk` was taking.
 
 The RTL was frozen at commit d19f247. Four changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -62,37 +61,37 @@ four-state check's Icarus time-out on the whole top; proved equal to the
 earlier code by a Yosys equivalence run, `tests/README.rst` section 1.9),
 and the crossings' held answers kept across a reset of the core clock
 (commit 14ff265), after a report of a wrong APB answer under `rst_n`.
-Runs 136 and 137 include all four.
+Runs 136 to 139 include all four.
 
 ## Targets and results
 
-Every figure comes from `make signoff` run 137: the partition's from its
-run 044, the top's and the own checks' from run 137 itself (records in
+Every figure comes from `make signoff` run 139: the partition's from its
+run 046, the top's and the own checks' from run 139 itself (records in
 `runs/`, table in `runs/runs.csv`). Sign-off figures come from `signoff
 run` with extracted parasitics at SS, TT and FF and 5% OCV. IR figures
 are estimates, since each SRAM is taken at 4 mW.
 
-| target | specification | measured (run 137) |
+| target | specification | measured (run 139) |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +12.51 ps; top +3.77 ps in func and mbist, +131.94 ps in shift |
-| hold at FF, TT and SS | slack >= 0 | partition +5.01 ps (FF), +17.89 ps (TT), +30.20 ps (SS); top +7.60 ps (FF), +15.76 ps (TT), +14.45 ps (SS) |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 38.1 ps; top 25.6 ps (both at SS) |
-| clock-pin slew at TT | at most 60 ps | partition 27.2 ps; top 25.8 ps |
-| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels; worst slew 304.4 ps (partition) and 292.6 ps (top) at SS |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.13 ps; top +5.83 ps in func and mbist, +136.39 ps in shift |
+| hold at FF, TT and SS | slack >= 0 | partition +2.97 ps (FF), +14.75 ps (TT), +29.78 ps (SS); top +8.52 ps (FF), +19.57 ps (TT), +32.65 ps (SS) |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 30.9 ps; top 33.4 ps (both at SS) |
+| clock-pin slew at TT | at most 60 ps | partition 27.6 ps; **top 61.5 ps on one register, not met** (1 of 6,403 pins) |
+| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels; worst slew 273.0 ps (partition) and 289.4 ps (top) at SS |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 29 of 30 and 16 of 20, top 28 of 30 and 16 of 20 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside), 42,726 placed |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,133 placed |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside), 42,652 placed |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,162 placed |
 | outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met |
-| SLVT share | at most 32% of cells | partition 19.72%, top 20.97% (`make check-vt`) |
+| SLVT share | at most 32% of cells | partition 19.74%, top 21.12% (`make check-vt`) |
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,822 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
-| power at the workload | (for IR) | partition 55.85 mW, top 462.4 mW with its partitions |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.569% VDD, 0.556% VSS (run 044); top 0.813% VDD, 1.112% VSS |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 1.726% VDD, 2.081% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
+| power at the workload | (for IR) | partition 55.83 mW, top 462.4 mW with its partitions |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.571% VDD, 0.558% VSS (run 046); top 0.796% VDD, 1.095% VSS |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 1.698% VDD, 2.062% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
 | SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
-| flat timing across both levels | slack >= 0 | setup +1.0 ps (slow); hold +7.0 ps (fast), +23.0 ps (slow); across the boundary hold +19 ps (fast), setup +132 ps (slow) (`make check-flat`) |
+| flat timing across both levels | slack >= 0 | setup +1.0 ps (slow); hold +3.0 ps (fast), +25.0 ps (slow); across the boundary hold +23 ps (fast), setup +203 ps (slow) (`make check-flat`) |
 
 ## Closed
 
@@ -138,23 +137,24 @@ are estimates, since each SRAM is taken at 4 mW.
 - The partition's ECO puts a buffer halfway along any wire still over
   the slew limit after its threshold-voltage pass
   (`flow/scripts/sce_part_eco_slew.tcl`, commit d29880b); in run 137 it
-  mended one pin at 331 ps against 320 ps.
+  mended one pin at 331 ps against 320 ps, and in run 139 found none.
 - The four-state check passes on the whole-top RTL with the recoded
   multiplier.
 
 ## Open
 
-- No `make signoff` that reuses nothing has been run on this design:
-  run 137 reused run 136's builds, and its top was placed and routed
-  against the partition's views from before the slew ECO (about 0.1 ps
-  apart in their arcs, the same LEF).
+- The top is not signed off: in run 139 one register clock pin had a
+  61.5 ps edge at TT against 60 ps (`clocks`, 1 of 6,403 pins). The
+  clock slew step of the top's ECO (commit 205e0a3) mends it on a copy
+  of run 139's top in the flow's view (trial 140); a `make signoff` with
+  it has not run.
 - The top's synthesized netlist holds 32.02% SLVT cells, over the limit
   that `make ci` applies to it where the top has no final database
-  (`signoff/pending`); the final top holds 20.97%.
-- The top's tree step puts in many hold cells: 4,504 in run 136, 4,854
+  (`signoff/pending`); the final top holds 21.12% (run 139).
+- The top's tree step puts in many hold cells: 6,662 in run 139, 4,504 in run 136, 4,854
   in run 135, 3,672 in run 133, 6,649 in run 130 (5,623 in run 129,
   3,016 in run 119); why the count moves was not read, and the top took
-  82 min to build in run 136 and 96 min in run 135, against 62 in run
+  75 min to build in run 139, 82 min in run 136 and 96 min in run 135, against 62 in run
   133. Read by query on run 130's tree-step
   database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
   the scan-in pin of a top flop: the flow's view leaves `scan_en` free so
@@ -168,6 +168,10 @@ are estimates, since each SRAM is taken at 4 mW.
   (35.6 ps of wire delay, 41 fF on its leaf buffer, run 130), whose slow
   edge the partitions' views cannot see; the hold margin above covers it,
   and no leaf buffer beside each partition's pin was tried.
+  On run 139's top the flow's extraction reads the edge at five
+  partitions' `clk` pins at 81.8 to 124.1 ps at the slow corner
+  (`u_part_1` the slowest); sign-off's clock-pin item does not read
+  those pins, and `check-flat`, which times the partitions flat, passes.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
@@ -198,12 +202,10 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
 SLVT share, and the crossing's reset bench. A clean clone of commit
-87cd108 ran `.ci/run` with an empty HOME and an otherwise empty
+31a29a1 ran `.ci/run` with an empty HOME and an otherwise empty
 environment (`env -i` with PATH alone, pyenv's Python 3.11 first on it,
-and `SIGNOFF_JOBS=6 FLOW_CORES=6 TOP_CORES=4` since run 135 shared the
-machine) and passed in 24 min 4 s (2026-12-30). With the default thread
-counts, a clean clone of bb28d90 passed in 18 min 50 s; after it only
-documents changed. With a PATH that leads to the system's Python 3.13 instead,
+and `SIGNOFF_JOBS=4 FLOW_CORES=4 TOP_CORES=4` since run 139 shared the
+machine) and passed in 27 min 22 s (2026-12-30). With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
@@ -221,8 +223,8 @@ documents changed. With a PATH that leads to the system's Python 3.13 instead,
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). Run 135 took 4 h 0 min with 11, 8 and 6 threads on
-this machine's 15 cores (run 133: 3 h 16 min), with `--record` at both
+`SIGNOFF_PART_JOBS`). Run 139 took 3 h 57 min with 11, 8 and 6 threads on
+this machine's 15 cores (run 135: 4 h 0 min), with `--record` at both
 levels. A level whose figures have moved since
 `runs/signoff.csv` was written is run with `SIGNOFF_PART_FLAGS=--record`
 or `SIGNOFF_TOP_FLAGS=--record`; the record item is then not applicable
