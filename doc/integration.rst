@@ -158,7 +158,7 @@ mode        ``test_mode``  ``scan_en``  clocks
 ``mbist``   0              0            ``clk`` at 937 ps
 ==========  =============  ===========  ========================================
 
-The chains, as stitched on the final top of ``make signoff`` run 137 and
+The chains, as stitched on the final top of ``make signoff`` run 139 and
 flushed there by ``make check-scan``, are listed below.
 
 ===========  ========  ===========  =========================================
@@ -246,20 +246,20 @@ figure is an estimate, because each SRAM is taken at 4 mW.
 ==============  ========  ==========  ==========  ===========================
 level           limit     VDD         VSS         source
 ==============  ========  ==========  ==========  ===========================
-``sce_part``    1.0%      0.711%      0.695%      sign-off's maps, run 137
-                                                  (partition run 044)
-``sce_top``     2.0%      1.016%      1.386%      ``make check-ir-top``'s
-                                                  maps, run 137
-both            3.0%      1.726%      2.081%      ``make check-ir``, run 137
+``sce_part``    1.0%      0.713%      0.697%      sign-off's maps, run 139
+                                                  (partition run 046)
+``sce_top``     2.0%      0.985%      1.365%      ``make check-ir-top``'s
+                                                  maps, run 139
+both            3.0%      1.698%      2.062%      ``make check-ir``, run 139
 ==============  ========  ==========  ==========  ===========================
 
 The limit is met at both levels. At the workload's own power, sign-off
-reads 0.569% VDD and 0.556% VSS in the partition and 0.813% and 1.112% in
-the top, against 0.8% and 1.6% (run 137, at 55.85 mW a partition and
+reads 0.571% VDD and 0.558% VSS in the partition and 0.796% and 1.095% in
+the top, against 0.8% and 1.6% (run 139, at 55.83 mW a partition and
 462.4 mW for the engine). Sign-off's top IR item feeds each partition at
 the pieces of its abstract's supply pins; ``make check-ir-top``, the
 project's own solver with each partition's current spread along its pins,
-reads 0.812% and 1.109% and remains as a cross-check; its maps give the
+reads 0.788% and 1.092% and remains as a cross-check; its maps give the
 top's share of the sum.
 
 8.3 IR maps
@@ -269,29 +269,29 @@ Each map below is the static drop of one rail at 1.25 times the workload,
 from blue (none) to red (the level's share of the limit), with the feed
 points in white: the partition's seven M6 supply pins, and the top's bump
 feed points along the M9 straps under each pad. The maps were drawn by
-``make check-ir`` in run 137.
+``make check-ir`` in run 139.
 
 =========================================  =========================================
 map                                        worst drop at 1.25 times the workload
 =========================================  =========================================
-.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 0.711% (4.98 mV) at
+.. image:: images/ir_sce_part_VDD.png      ``sce_part`` VDD: 0.713% (4.99 mV) at
                                            (145.10, 29.16) um, the M1 rail beside
                                            ``clkbuf_leaf_11_u_gfmul/gated_clk``
                                            in the multiplier; fed at the 7 M6
                                            supply pins
-.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.695% (4.87 mV) at
+.. image:: images/ir_sce_part_VSS.png      ``sce_part`` VSS: 0.697% (4.88 mV) at
                                            (145.15, 29.43) um, under
                                            ``clkbuf_leaf_11_u_gfmul/gated_clk``;
                                            fed at the 7 M6 supply pins
-.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 1.016% (7.11 mV) at
-                                           (371.74, 153.90) um, under
-                                           ``clkbuf_4_13_0_g_row[2].u_row_station/load_clock``
-                                           in the spine; fed at 810 points
+.. image:: images/ir_sce_top_VDD.png       ``sce_top`` VDD: 0.985% (6.89 mV) at
+                                           (356.99, 3.78) um, under
+                                           ``clkbuf_leaf_35_u_axi_master/read_data_clock``
+                                           in the spine's south rows; fed at 810 points
                                            under the 90 VDD bumps
-.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.386% (9.70 mV) at
-                                           (366.04, 15.39) um, under the hold
-                                           cell ``hold9026`` in the spine's
-                                           south rows; fed at 630 points under
+.. image:: images/ir_sce_top_VSS.png       ``sce_top`` VSS: 1.365% (9.55 mV) at
+                                           (361.42, 13.23) um, under
+                                           ``clkbuf_leaf_31_u_axi_master/read_data_clock``
+                                           in the spine's south rows; fed at 630 points under
                                            the 70 VSS bumps
 =========================================  =========================================
 
@@ -333,7 +333,7 @@ top        M8 straps of 1.6 um across the die along the   the spine's AXI
            above                                          (1.503% VDD in
                                                           run 116, 1.50% VSS
                                                           in run 118)
-top        in all, 165 straps and 10,962 via arrays       (run 137's ECO
+top        in all, 165 straps and 10,962 via arrays       (run 139's ECO
                                                           log)
 =========  =============================================  ==================
 
@@ -346,7 +346,7 @@ writes them to ``build/handoff/``. It stops with a list of every missing
 input and writes nothing in that case. None of the views is kept in the
 repository. The files are listed below with their sizes from the hand-off
 that ``make signoff`` run 130 wrote in a clean clone (partition run 039);
-run 137's hand-off had 90 files, 666 MB in all, against 91 in run 133;
+runs 137 and 139 wrote 90 files, 666 MB in all, against 91 in run 133;
 which file differs was not read.
 
 ====================================  ========  ===========================================
@@ -397,24 +397,24 @@ register of the port delays. The top's timing models are written from its
 final database with the flow's single extraction and no driving cells, so
 the chip applies its own.
 
-The worst slack of each mode is listed below (run 137, partition run
-044). Setup is taken at SS and hold at the worst of SS, TT and FF.
+The worst slack of each mode is listed below (run 139, partition run
+046). Setup is taken at SS and hold at the worst of SS, TT and FF.
 
 ============  ======  =============  ==============
 level         mode    setup          hold
 ============  ======  =============  ==============
-``sce_part``  func    +12.5 ps       +5.0 ps (FF)
-``sce_part``  shift   +9,075.5 ps    +5.0 ps (FF)
-``sce_part``  mbist   +12.5 ps       +5.0 ps (FF)
-``sce_top``   func    +3.8 ps        +7.6 ps (FF)
-``sce_top``   shift   +131.9 ps      +7.6 ps (FF)
-``sce_top``   mbist   +3.8 ps        +7.6 ps (FF)
+``sce_part``  func    +6.1 ps        +3.0 ps (FF)
+``sce_part``  shift   +9,069.1 ps    +3.0 ps (FF)
+``sce_part``  mbist   +6.1 ps        +3.0 ps (FF)
+``sce_top``   func    +5.8 ps        +8.5 ps (FF)
+``sce_top``   shift   +136.4 ps      +8.5 ps (FF)
+``sce_top``   mbist   +5.8 ps        +8.5 ps (FF)
 ============  ======  =============  ==============
 
 Flat timing of the top with its eight partitions (``make check-flat``)
-passes in every mode: setup +1.0 ps at the slow corner and hold +7.0 ps
-at the fast corner, and +19 ps of hold across the partitions' boundary
-(run 137). The partition's views give hold and setup
+passes in every mode: setup +1.0 ps at the slow corner and hold +3.0 ps
+at the fast corner, and +23 ps of hold across the partitions' boundary
+(run 139). The partition's views give hold and setup
 constraints and clock-tree delays as scalars without derates, the same
 for any slew of the clock at ``clk``. In run 130 this made the top's
 view read one path into a partition 24.7 ps better than flat timing,
@@ -427,7 +427,7 @@ flat, wherever a partition's clock pin is reached over a long wire.
 
 The MBIST and TAP tests pass from every start, and on the final netlists
 of both levels MBIST finds both planted faults in partition 3, bank ``b_hi``
-(``MBIST_FAIL`` 0x00008000) and passes without them (run 137).
+(``MBIST_FAIL`` 0x00008000) and passes without them (run 139).
 
 Each input folder can be named on the command line. The variables and their
 defaults are listed below.
@@ -446,8 +446,9 @@ variable                default
 ``HANDOFF_CHECKS``      ``build/checks``
 ======================  ===================================================
 
-In run 137, with ``TOP_CORES=8``, the collection took a minute and wrote
-90 files with their checksums, 666 MB in all (run 133: 91 files, 641 MB).
+In run 139, with ``TOP_CORES=8``, the collection took under a minute and
+wrote 90 files with their checksums, 666 MB in all (run 133: 91 files,
+641 MB).
 
 10 SRAM abstract and keep-out
 =============================
@@ -503,7 +504,7 @@ must be routed again with it.
 ``make check-sram-strip`` holds the routed partition to this. On the
 layers that the kit's abstract obstructs, no partition shape may lie inside
 an SRAM's outline except a landing on that SRAM's own pins. Its result on
-the final partition of ``make signoff`` run 137 (partition run 044) is
+the final partition of ``make signoff`` run 139 (partition run 046) is
 listed below.
 
 ==============================  =========================================
