@@ -311,3 +311,13 @@ run 139's top after its threshold-voltage ECO. It found that one pin, at
 flow's extraction of the result the pin's slew is 29.5 ps at the slow
 corner, the register's own hold slack 42.6 ps (46.7 ps before), and the
 worst hold 8.48 ps (8.51 ps before).
+
+The result (its ``6_1_fill.odb`` and ``6_1_fill.sdc``) was then taken into
+run 139's ECO folder in place of the threshold-voltage ECO's, and
+``make -f flow/top.mk top-stage TOP_VARIANT=eco TOP_STAGE="do-6_report
+do-gds"`` (the last step of ``make top-eco``) and ``signoff run
+signoff/sce_top.toml -j 8`` with an ``--out`` of its own ran on it, from
+03:52 on 2026-12-31. At 04:40 the run had passed 25 items, among them
+``clocks`` (33 of 33), ``slack``, ``electrical``, ``ir``, ``lvs``,
+``equiv``, ``rtl`` and ``gatesim``, and was still running ``drc``,
+``goals`` and ``levels``. The own checks did not run on this database.
