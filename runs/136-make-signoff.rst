@@ -317,7 +317,18 @@ run 139's ECO folder in place of the threshold-voltage ECO's, and
 ``make -f flow/top.mk top-stage TOP_VARIANT=eco TOP_STAGE="do-6_report
 do-gds"`` (the last step of ``make top-eco``) and ``signoff run
 signoff/sce_top.toml -j 8`` with an ``--out`` of its own ran on it, from
-03:52 on 2026-12-31. At 04:40 the run had passed 25 items, among them
-``clocks`` (33 of 33), ``slack``, ``electrical``, ``ir``, ``lvs``,
-``equiv``, ``rtl`` and ``gatesim``, and was still running ``drc``,
-``goals`` and ``levels``. The own checks did not run on this database.
+03:52 on 2026-12-31, and ended at 04:46:
+
+.. code-block:: text
+
+   SIGNOFF PASS sce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   pass slew/func/TT: 45.25 ps (at most 60), u_dist/g_lane[1].lane_word[1]$_DFF_P_/CLK; 0 of 6403 pins over
+   pass setup/func/SS: 0.006353 ns (at least 0), u_dma/read_burst_address[1]$_SDFFE_PP0P_/QN to u_dma/read_burst_address[18]$_SDFFE_PP0P_/D
+   pass hold/func/FF: 0.008483 ns (at least 0), g_row[0].u_row_station/rst$_DFF_P_/QN to u_part_0/rst
+   pass drop/VDD: 0.79557 % (at most 1.6), 5.57 mV at clkbuf_leaf_35_u_axi_master/read_data_clock (356.994, 3.78)
+   pass drop/VSS: 1.0953 % (at most 1.6), 7.67 mV at clkbuf_leaf_31_u_axi_master/read_data_clock (361.422, 13.23)
+
+Its record item passed against ``runs/signoff.csv`` as run 139 wrote it
+(wire length 664,060 um, cell area 5,470.4 um2, 462.37 mW). This
+database was made by hand-run steps of ``make top-eco`` on run 139's
+build, with the clock slew step at 4 threads, not by a ``make signoff``.

@@ -146,10 +146,11 @@ are estimates, since each SRAM is taken at 4 mW.
 - The top is not signed off: in run 139 one register clock pin had a
   61.5 ps edge at TT against 60 ps (`clocks`, 1 of 6,403 pins). The
   clock slew step of the top's ECO (commit 205e0a3) mends it on a copy
-  of run 139's top in the flow's view (trial 140), and sign-off's
-  `clocks` item then passed 33 of 33 on it (with 24 other items; `drc`,
-  `goals` and `levels` had not ended when this was written); a `make
-  signoff` with the step, own checks included, has not run.
+  of run 139's top (trial 140), and sign-off then read that top
+  **SIGNOFF PASS**, 29 checks (worst clock-pin edge 45.25 ps, setup
+  +6.35 ps, hold +8.48 ps, IR 0.796% VDD and 1.095% VSS). That database
+  was made by hand-run steps of `make top-eco` on run 139's build; a
+  `make signoff` with the step has not run.
 - The top's synthesized netlist holds 32.02% SLVT cells, over the limit
   that `make ci` applies to it where the top has no final database
   (`signoff/pending`); the final top holds 21.12% (run 139).
