@@ -329,6 +329,7 @@ signoff/sce_top.toml -j 8`` with an ``--out`` of its own ran on it, from
    pass drop/VSS: 1.0953 % (at most 1.6), 7.67 mV at clkbuf_leaf_31_u_axi_master/read_data_clock (361.422, 13.23)
 
 Its record item passed against ``runs/signoff.csv`` as run 139 wrote it
-(wire length 664,060 um, cell area 5,470.4 um2, 462.37 mW). This
+(wire length 6.6406e+05 um against 6.6408e+05, cell area 5,470.4 um2,
+462.37 mW). This
 database was made by hand-run steps of ``make top-eco`` on run 139's
 build, with the clock slew step at 4 threads, not by a ``make signoff``.
