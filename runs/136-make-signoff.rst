@@ -333,3 +333,11 @@ Its record item passed against ``runs/signoff.csv`` as run 139 wrote it
 462.37 mW). This
 database was made by hand-run steps of ``make top-eco`` on run 139's
 build, with the clock slew step at 4 threads, not by a ``make signoff``.
+
+The project's own checks then ran on this database (``make check-own``
+with all eleven checks, sign-off's output of trial 140 in place of run
+139's top output) and passed in 41 min 54 s (``OWN CHECKS PASS``), with
+run 139's figures: ``check-ir`` summed at 1.25 times 1.698% VDD and
+2.062% VSS, ``check-ir-top`` 0.788% and 1.092%, ``check-flat`` setup
++1.0 ps at slow, hold +3.0 ps at fast and +23 ps across the boundary, the
+SLVT share 21.12% of 38,163 top cells, the 16 scan chains flushed.
