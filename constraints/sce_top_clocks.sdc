@@ -24,7 +24,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # partitions' inputs therefore take 25 ps more uncertainty, so that the
 # top's hold repair leaves that margin. check-flat times these paths with
 # the partitions expanded and the clocks' own 8 ps.
-set_clock_uncertainty -hold [expr {8 + 25}] [get_pins u_part_*/clk]
+# An uncertainty set on a pin replaces the clock's for every check at that
+# pin, setup and hold alike, so the pins are given the clock's setup
+# uncertainty as well; each pin carries both.
+set_clock_uncertainty -setup 28 [get_pins u_part_*/clk]
+set_clock_uncertainty -hold  [expr {8 + 25}] [get_pins u_part_*/clk]
 
 # ----------------------------------------------------------------------
 # Clock-domain crossings
