@@ -437,5 +437,6 @@ for any of them.
      - moderate
      - Hold checks at the partitions' inputs take 25 ps more uncertainty
        in the top's constraints (commit 516ce39), so that the top's hold
-       repair leaves that margin; the views are unchanged.
+       repair leaves that margin; the views are unchanged. The same pins
+       carry the clock's 28 ps setup uncertainty (commit 68a13d8).
      - ``make check-flat`` (run 133: +25 ps across the boundary)

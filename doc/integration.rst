@@ -421,7 +421,10 @@ view read one path into a partition 24.7 ps better than flat timing,
 where the top's leaf buffer reaches the partition's ``clk`` pin over
 35.6 ps of wire, and flat hold missed by 0.2 ps. The top's constraints
 therefore give hold checks at the partitions' inputs 25 ps more
-uncertainty (``constraints/sce_top_clocks.sdc``). The chip's own timing
+uncertainty, 33 ps in all (``constraints/sce_top_clocks.sdc``). An
+uncertainty set on a pin replaces the clock's there for setup and hold
+alike, so each partition's ``clk`` pin is given both: 28 ps for setup,
+the clock's own, and 33 ps for hold. The chip's own timing
 across the levels should keep such a margin, or time the partitions
 flat, wherever a partition's clock pin is reached over a long wire.
 

@@ -689,7 +689,10 @@ clock     func, mbist   shift           domain
 ========  ============  ==============  ====================================
 
 All clocks have a setup uncertainty of 28 ps and a hold uncertainty of 8 ps,
-with 5% OCV on cells and nets. Setup is signed off at SS (0.63 V, 100 C) and
+with 5% OCV on cells and nets. At the top, the partitions' ``clk`` pins carry
+a setup uncertainty of 28 ps and a hold uncertainty of 33 ps, 25 ps more
+than the clock's, for the margin the partitions' timing views need
+(integration notes, section 9). Setup is signed off at SS (0.63 V, 100 C) and
 hold at SS and FF.
 
 7.2 Modes

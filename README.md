@@ -114,7 +114,9 @@ are estimates, since each SRAM is taken at 4 mW.
   better than flat timing in run 130 (-0.2 ps). The top's constraints
   give hold checks at the partitions' inputs 25 ps more uncertainty, with
   the reason written beside it (commit 516ce39); run 133 read +25 ps
-  across the boundary.
+  across the boundary. Each partition's `clk` pin carries both a setup
+  (28 ps, the clock's) and a hold (33 ps) uncertainty, since an
+  uncertainty set on a pin replaces the clock's there for both checks.
 - The partition keeps its wiring out of the SRAM pin-edge strip: the
   run-time abstract obstructs the strip again where no landing needs it,
   and the partition ECO gives a slower flavour to data cells on paths
