@@ -125,6 +125,9 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ----------------------------------------------------------------------
 
+# Global routing keeps 23% of each layer for the detailed router, where
+# the platform keeps 25% (sce_top_grt_layers.tcl gives the reason).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/sce_top_grt_layers.tcl
 # The technology LEF has no antenna rules and the platform no diode.
 export SKIP_ANTENNA_REPAIR    = 1
 
