@@ -1,0 +1,101 @@
+.. ======================================================================
+.. 141-make-signoff.rst
+.. Run 141: the partitions' clock pins with both setup and hold uncertainty
+.. ======================================================================
+
+=====================================================================
+Run 141: setup and hold uncertainty at the partitions' clock pins
+=====================================================================
+
+1 What changed, and why
+=======================
+
+The top's constraints (``constraints/sce_top_clocks.sdc``) gave each
+partition's ``clk`` pin a hold uncertainty of 33 ps, 25 ps more than the
+clock's, by ``set_clock_uncertainty -hold`` alone. An uncertainty set on
+a pin replaces the clock's at that pin for setup and hold alike, so the
+setup checks into the partitions carried none. This was seen with
+``sta`` on a two-flop case (one run each, Liberty of the kit's TT
+sequential cells, 500 ps clock, 28 ps setup and 8 ps hold on the clock):
+
+==============================================  ============  ===========
+on the capture flop's clock pin                 setup line    hold line
+==============================================  ============  ===========
+nothing                                         -28.00        8.00
+``-hold 33``                                    none          33.00
+``-hold 33`` and ``-setup 28``                  -28.00        33.00
+==============================================  ============  ===========
+
+Commit 68a13d8 gives the pins ``set_clock_uncertainty -setup 28`` beside
+the hold figure. The three modes (``func``, ``shift``, ``mbist``) all
+source that file.
+
+2 Run 141: make signoff of commit 68a13d8
+=========================================
+
+``make signoff FLOW_CORES_SIGNOFF=11 TOP_CORES_SIGNOFF=8
+SIGNOFF_PART_JOBS=6 SIGNOFF_PART_FLAGS=--record SIGNOFF_TOP_FLAGS=--record``
+ran in a clean clone of commit 68a13d8, with an empty ``build/`` and an
+empty HOME under ``env -i``, from 14:26 on 2026-12-31. ``.ci/run`` of
+commit a8b32f4 ran beside it at 4 threads for its first 41 min.
+
+.. code-block:: text
+
+   part-build: done in 104 min
+   part-eco: done in 6 min
+   top-views: done in 2 min
+   top-build: FAILED in 34 min
+   top-eco: FAILED in 0 min
+   signoff sce_part: SIGNOFF PASS sce_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record in 36 min
+
+The steps after it failed for want of a routed top.
+
+The partition (run 047) passed sign-off, 27 checks: setup +10.09 ps at
+SS (``u_seq/pass_log_size[0]`` to ``u_unpack/word_q[64]``), hold
++4.92 ps at FF, static IR 0.571% VDD and 0.556% VSS against 0.8%, at
+55.84 mW. Run 046 read +6.13 ps and +2.97 ps from the same partition
+inputs; why the figures moved was not read.
+
+The top's global route stopped on one overflow (GRT-0116): 25 wires
+against 24 M4 tracks in one gcell at (348.84, 3.42) um, on the die's
+south edge under the spine, with 19.54% of the router's capacity in use.
+The 25 nets, read from the failed database, are two-pin nets between the
+spine's south input-port buffers (``input431`` to ``input934``, at
+x = 345.8 to 349.3 um) and their hold buffers 4 to 8 um east of them.
+The router named 23% as enough where the platform keeps 25% of each
+layer for the detailed router.
+
+3 Global route at 23%, and the run resumed
+==========================================
+
+Commit 6464b67 adds ``flow/scripts/sce_top_grt_layers.tcl``, run by the
+flow's global route step of the top, which sets the adjustment to 23% on
+M2 to M7. Nothing before global route changes, so the same clone was
+brought to that commit and ``make signoff`` was started again with
+``SIGNOFF_REUSE="part-build part-eco top-views"`` from 17:14; the
+flow's make redid the top from ``5_1_grt`` on, on the clock-tree
+database of the first pass.
+
+Global route then ended with no overflow, 19.38% in use. The derated
+capacity rose 0.38% in all: 1.67% on M2, under 0.2% on M3, M6 and M7,
+and none on M4 (1,050,115 to 1,050,122); why M4's figure did not move
+was not read. The route step's timing repair found no setup violation
+and 159 hold endpoints under its 20 ps margin (171 hold cells). The
+partition's sign-off ran again beside it and gave the same figures
+(SIGNOFF PASS, 27 checks, in 38 min).
+
+A probe (``report_checks`` on that global-route database with placement
+parasitics and the flow's slow and fast corners) read the worst setup
+path into a partition at +216.19 ps, with the 28 ps setup uncertainty
+now on ``u_part_4/clk``, and the worst hold path into one at +20.37 ps
+with 33 ps; the top's worst setup was +4.54 ps and its worst hold
++18.01 ps. These are the flow's estimates, not sign-off's.
+
+4 Where the run stood
+=====================
+
+Detailed routing of the top began at 17:27. Its passes left 15,653,
+3,338 and 2,550 violations after passes 0, 1 and 2, and its third pass
+began at 18:49. The run's top had not been signed off when this record
+was written; no figure of the routed top under the new constraints is
+given here.

@@ -18,13 +18,20 @@ register and port interface `doc/interface.rst`, and the hand-off notes
 
 ## Status
 
-Both levels are **signed off**. The partition `sce_part` was signed off
-by `make signoff` run 139 of commit 31a29a1, in a clean clone with an
-empty `build/` and an empty HOME, reusing nothing (3 h 57 min). The top
-`sce_top` was signed off by trial 140, which ran the top's new clock
-slew step on run 139's top; sign-off and every own check passed on the
-result. Records: `runs/136-make-signoff.rst`, sections 5 and 6.
+The partition `sce_part` is **signed off** on the current constraints by
+`make signoff` run 141 (commit 68a13d8, clean clone, empty `build/` and
+HOME). The top `sce_top` was **signed off** by trial 140 under the
+earlier top constraints, whose partitions' `clk` pins carried a hold
+uncertainty and no setup uncertainty (section Closed); it has **not**
+been signed off under the current ones: run 141's top was still in
+detailed routing when these figures were written
+(`runs/141-make-signoff.rst`). Earlier records:
+`runs/136-make-signoff.rst`, sections 5 and 6.
 
+- The partition in run 141 (run 047) ends **SIGNOFF PASS**, 27 checks:
+  setup +10.09 ps at SS, hold +4.92 ps at FF, static IR 0.571% VDD and
+  0.556% VSS against 0.8%, at 55.84 mW. The figures below for run 046
+  come from run 139 of commit 31a29a1.
 - The partition (run 046) ends **SIGNOFF PASS**, 27 checks: setup
   +6.13 ps at SS, hold +2.97 ps at FF, static IR 0.571% VDD and 0.558%
   VSS against 0.8%, at 55.83 mW.
@@ -151,6 +158,16 @@ are estimates, since each SRAM is taken at 4 mW.
 
 ## Open
 
+- The top has not been signed off under its current constraints, which
+  give the partitions' `clk` pins the clock's 28 ps setup uncertainty
+  beside their 33 ps hold uncertainty (commit 68a13d8). Run 141 stopped
+  at the top's global route on one overflow, 25 wires against 24 M4
+  tracks at the die's south edge; with 23% kept for the detailed router
+  (commit 6464b67) global route ended with no overflow, and the resumed
+  run was in the top's detailed routing when this was written. On its
+  global-route database, the flow's estimate reads setup into the
+  partitions at +216.19 ps with the 28 ps uncertainty, and the top's
+  worst setup at +4.54 ps (`runs/141-make-signoff.rst`, section 3).
 - No `make signoff` has run with the top's clock slew step (commit
   205e0a3): the signed-off top of trial 140 was made by running its
   steps by hand on run 139's build, with the step at 4 threads where
