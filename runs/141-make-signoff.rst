@@ -94,8 +94,18 @@ with 33 ps; the top's worst setup was +4.54 ps and its worst hold
 4 Where the run stood
 =====================
 
-Detailed routing of the top began at 17:27. Its passes left 15,653,
-3,338 and 2,550 violations after passes 0, 1 and 2, and its third pass
-began at 18:49. The run's top had not been signed off when this record
-was written; no figure of the routed top under the new constraints is
-given here.
+Detailed routing of the top began at 17:27 and ended with no violation
+after 27 passes (15,653, 3,338 and 2,550 violations after passes 0, 1
+and 2; 17 after pass 14), with 657,307 um of wire; the route step took
+1 h 56 min at 8 threads. The flow's report of the routed top read setup
+-11.30 ps (total -32.38 ps) on ``u_dma/read_burst_address[2]`` to
+``u_dma/read_burst_address[11]``, a path inside the top. ``make
+top-eco`` then ran: its threshold-voltage step swapped 16 cells and
+ended at setup +6.39 ps and hold +9.17 ps on the flow's extraction, and
+its clock slew step read 6,403 register clock pins and none over 60 ps
+at the slow corner, so it left the database as it was. This is the first
+``make signoff`` to run that step.
+
+The top's sign-off run had not ended when this record was written; no
+sign-off figure of the routed top under the new constraints is given
+here, and none of the own checks of the routed top had run.
