@@ -23,8 +23,8 @@ The partition `sce_part` is **signed off** on the current constraints by
 HOME). The top `sce_top` was **signed off** by trial 140 under the
 earlier top constraints, whose partitions' `clk` pins carried a hold
 uncertainty and no setup uncertainty (section Closed); it has **not**
-been signed off under the current ones: run 141's top was still in
-detailed routing when these figures were written
+been signed off under the current ones: run 141's top was routed, but its
+sign-off had not ended when these figures were written
 (`runs/141-make-signoff.rst`). Earlier records:
 `runs/136-make-signoff.rst`, sections 5 and 6.
 
@@ -163,11 +163,14 @@ are estimates, since each SRAM is taken at 4 mW.
   beside their 33 ps hold uncertainty (commit 68a13d8). Run 141 stopped
   at the top's global route on one overflow, 25 wires against 24 M4
   tracks at the die's south edge; with 23% kept for the detailed router
-  (commit 6464b67) global route ended with no overflow, and the resumed
-  run was in the top's detailed routing when this was written. On its
+  (commit 6464b67) global route ended with no overflow, detailed
+  routing ended with no violation, and `make top-eco` (its clock slew
+  step among them, the first `make signoff` to run it) left setup at
+  +6.39 ps and hold at +9.17 ps on the flow's extraction. On the
   global-route database, the flow's estimate reads setup into the
-  partitions at +216.19 ps with the 28 ps uncertainty, and the top's
-  worst setup at +4.54 ps (`runs/141-make-signoff.rst`, section 3).
+  partitions at +216.19 ps with the 28 ps uncertainty. The top's sign-off
+  and own checks had not ended when this was written
+  (`runs/141-make-signoff.rst`, sections 3 and 4).
 - No `make signoff` has run with the top's clock slew step (commit
   205e0a3): the signed-off top of trial 140 was made by running its
   steps by hand on run 139's build, with the step at 4 threads where
