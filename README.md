@@ -171,10 +171,12 @@ are estimates, since each SRAM is taken at 4 mW.
   partitions at +216.19 ps with the 28 ps uncertainty. The top's sign-off
   and own checks had not ended when this was written
   (`runs/141-make-signoff.rst`, sections 3 and 4).
-- No `make signoff` has run with the top's clock slew step (commit
-  205e0a3): the signed-off top of trial 140 was made by running its
+- No `make signoff` with the top's clock slew step (commit 205e0a3) has
+  yet passed: the signed-off top of trial 140 was made by running its
   steps by hand on run 139's build, with the step at 4 threads where
-  `make top-eco` gives it `TOP_CORES`. No release is made until one has.
+  `make top-eco` gives it `TOP_CORES`. Run 141 is the first to run the
+  step in `make top-eco` (no pin over the limit), and its sign-off had
+  not ended when this was written. No release is made until one passes.
 - The top's synthesized netlist holds 32.02% SLVT cells, over the limit
   that `make ci` applies to it where the top has no final database
   (`signoff/pending`); the final top holds 21.12% (run 139).
