@@ -106,6 +106,41 @@ its clock slew step read 6,403 register clock pins and none over 60 ps
 at the slow corner, so it left the database as it was. This is the first
 ``make signoff`` to run that step.
 
-The top's sign-off run had not ended when this record was written; no
-sign-off figure of the routed top under the new constraints is given
-here, and none of the own checks of the routed top had run.
+The top's sign-off (``signoff run signoff/sce_top.toml -j 8 --record``)
+began at about 19:41. At 20:03, when this record was last written, it had
+not ended; these items had passed, from its log:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 92 s
+   PASS  crossings    11 of 11 items passed, 226 s
+   PASS  macros       7 of 7 items passed, 382 s
+   PASS  equiv        6 of 6 items passed, 440 s
+   PASS  parasitics   3 of 3 items passed, 632 s
+   PASS  electrical   19 of 19 items passed, 636 s
+   PASS  slack        54 of 54 items passed, 640 s
+   PASS  corners      14 of 14 items passed, 640 s
+   PASS  rtl          6 of 6 items passed, 823 s
+   PASS  bench        17 of 17 items passed, 1029 s
+   PASS  constrained  26 of 26 items passed, 1070 s
+   PASS  clocks       33 of 33 items passed, 1071 s
+   PASS  exceptions   3 of 3 items passed, 1072 s
+   PASS  sdc          34 of 34 items passed, 1086 s
+   PASS  power        5 of 5 items passed, 1104 s
+   PASS  gatesim      24 of 24 items passed, 1156 s
+   PASS  coverage     3 of 3 items passed, 1239 s
+
+Its ``routing``, ``drc``, ``lvs``, ``ir``, ``levels``, ``goals`` and
+``record`` items had no result yet, so the top has no verdict from this
+run. Sign-off's applied constraints (``timing/MODE/SS`` and
+``FF/effective.sdc``) give every partition's ``clk`` pin
+``set_clock_uncertainty -setup 0.028`` and ``-hold 0.033`` in all three
+modes. Its timing reports read the worst setup at +7.2 ps (func, SS)
+and the worst hold at +9.5 ps (FF); these two figures were read from
+``setup.rpt`` and ``hold.rpt``, not from a finished report. The own checks
+of the routed top (``own-checks-early``, then ``own-checks-late``) had
+not ended either.

@@ -169,8 +169,11 @@ are estimates, since each SRAM is taken at 4 mW.
   +6.39 ps and hold at +9.17 ps on the flow's extraction. On the
   global-route database, the flow's estimate reads setup into the
   partitions at +216.19 ps with the 28 ps uncertainty. The top's sign-off
-  and own checks had not ended when this was written
-  (`runs/141-make-signoff.rst`, sections 3 and 4).
+  had not ended when this was written: 21 of its items had passed, among
+  them `slack` (54 of 54; worst setup +7.2 ps at SS, hold +9.5 ps at FF),
+  `clocks` and `sdc`, and `routing`, `drc`, `lvs`, `ir`, `levels`,
+  `goals` and `record` had no result; nor had the own checks of the
+  routed top (`runs/141-make-signoff.rst`, sections 3 and 4).
 - No `make signoff` with the top's clock slew step (commit 205e0a3) has
   yet passed: the signed-off top of trial 140 was made by running its
   steps by hand on run 139's build, with the step at 4 threads where
