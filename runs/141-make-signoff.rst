@@ -144,3 +144,14 @@ and the worst hold at +9.5 ps (FF); these two figures were read from
 ``setup.rpt`` and ``hold.rpt``, not from a finished report. The own checks
 of the routed top (``own-checks-early``, then ``own-checks-late``) had
 not ended either.
+
+5 How the run ended
+===================
+
+The run was cut off when its session stopped. The top's sign-off log
+ends after the ``coverage`` group (1,239 s), so ``routing``, ``drc``,
+``lvs``, ``ir``, ``levels``, ``goals`` and ``record`` never ran, no
+``report.json`` was written and the top has no verdict from this run.
+The own checks of the routed top did not end either. Run 141 signs
+nothing off: besides being cut off, it reused a partition and views
+built at commit 68a13d8 while its top was built at 6464b67.

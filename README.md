@@ -18,78 +18,61 @@ register and port interface `doc/interface.rst`, and the hand-off notes
 
 ## Status
 
-The partition `sce_part` is **signed off** on the current constraints by
-`make signoff` run 141 (commit 68a13d8, clean clone, empty `build/` and
-HOME). The top `sce_top` was **signed off** by trial 140 under the
-earlier top constraints, whose partitions' `clk` pins carried a hold
-uncertainty and no setup uncertainty (section Closed); it has **not**
-been signed off under the current ones: run 141's top was routed, but its
-sign-off had not ended when these figures were written
-(`runs/141-make-signoff.rst`). Earlier records:
-`runs/136-make-signoff.rst`, sections 5 and 6.
+The design is **not signed off**. The last `make signoff` to finish is
+run 139, from a clean clone of commit 31a29a1 with an empty `build/` and
+HOME, nothing reused (`runs/136-make-signoff.rst`, section 5):
 
-- The partition in run 141 (run 047) ends **SIGNOFF PASS**, 27 checks:
-  setup +10.09 ps at SS, hold +4.92 ps at FF, static IR 0.571% VDD and
-  0.556% VSS against 0.8%, at 55.84 mW. The figures below for run 046
-  come from run 139 of commit 31a29a1.
-- The partition (run 046) ends **SIGNOFF PASS**, 27 checks: setup
-  +6.13 ps at SS, hold +2.97 ps at FF, static IR 0.571% VDD and 0.558%
-  VSS against 0.8%, at 55.83 mW.
-- Run 139's top ends SIGNOFF FAIL on one item, `clocks`: the clock pin
-  of one register, `u_dist/g_lane[1].lane_word[0]`, 49 um from its leaf
-  buffer, has a 61.5 ps edge at TT against the 60 ps limit. Its other 27
-  items pass: setup +5.83 ps at SS, hold +8.52 ps at FF, static IR
-  0.796% VDD and 1.095% VSS against 1.6%, at 462.4 mW with its
-  partitions.
-- With the clock slew step (trial 140), the top ends **SIGNOFF PASS**,
-  29 checks: worst clock-pin edge 45.25 ps, setup +6.35 ps at SS, hold
-  +8.48 ps at FF, IR 0.796% VDD and 1.095% VSS, and its record item
-  passes against run 139's figures.
-- Every own check passes in run 139 and again on trial 140's top, among them `check-ir` (summed at
-  1.25 times the workload: 1.698% VDD and 2.062% VSS against 3%) and
-  `check-flat` (setup +1.0 ps at the slow corner, hold +3.0 ps at the
-  fast corner, +23 ps across the partitions' boundary).
-- Both levels ran with `--record`, and `runs/signoff.csv` holds the
-  figures they recorded.
+- The partition `sce_part` (its run 046) ends **SIGNOFF PASS**, 27
+  checks.
+- The top `sce_top` ends **SIGNOFF FAIL** on one item, `clocks`: the
+  clock pin of `u_dist/g_lane[1].lane_word[0]`, 49 um from its leaf
+  buffer, has a 61.531 ps edge at TT against the 60 ps limit (1 of 6,403
+  register clock pins). Its other 27 checks pass. The miss stands in
+  `signoff/pending`.
+- Every own check passes on run 139's build.
 
-The top's ECO now ends with a clock slew step
-(`flow/scripts/sce_top_eco_clock_slew.tcl`, commit 205e0a3). It buffers
-any register clock pin that is over the limit on its own branch. In
-trial 140 it took that pin from 67.7 ps to 29.5 ps at the slow corner on
-the flow's extraction. Trial 140's database was made by running the
-steps of `make top-eco` by hand on run 139's build, and every own check
-passed on it in 41 min 54 s. No `make signoff` has run with the step, so
-no release is made from this commit. Release 1.1 (commit 516ce39 with
-`make signoff` run 133) was signed off on the testbench's earlier
-window, whose partitions evaluated on 48% of its cycles, and its core
-reset could change an APB answer that `pclk` was taking.
+Three commits since run 139 change the top's flow and constraints, and
+no `make signoff` that holds all three has finished:
+
+- commit 205e0a3: `make top-eco` ends with a clock slew step
+  (`flow/scripts/sce_top_eco_clock_slew.tcl`), which buffers every top
+  register clock pin whose edge is over 60 ps at the slow corner;
+- commit 68a13d8: each partition's `clk` pin carries the clock's 28 ps
+  setup uncertainty beside its 33 ps hold uncertainty, since an
+  uncertainty set on a pin replaces the clock's there for both checks;
+- commit 6464b67: the top's global route keeps 23% of each routing
+  layer for the detailed router (`flow/scripts/sce_top_grt_layers.tcl`).
+
+Run 141 (`runs/141-make-signoff.rst`) was resumed on a partition built at
+an earlier commit and was cut off during the top's sign-off, so it has
+no top verdict. No release is made from this commit. Release 1.1 (commit
+516ce39, run 133) predates the current test window, the crossing repair
+and all three commits above.
 
 The RTL was frozen at commit d19f247. Four changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
-assertion armed at the first reset (commit a7f96a4, gate-level simulation
-from random starts), the DMA's registered zero flag (commit dd7be3b,
-setup at the top in run 113, proved by `make formal`), the multiplier
-written without self-instantiating modules (commit 6b82a2d, the
-four-state check's Icarus time-out on the whole top; proved equal to the
-earlier code by a Yosys equivalence run, `tests/README.rst` section 1.9),
-and the crossings' held answers kept across a reset of the core clock
-(commit 14ff265), after a report of a wrong APB answer under `rst_n`.
-Runs 136 to 139 include all four.
+assertion armed at the first reset (commit a7f96a4), the DMA's
+registered zero flag (commit dd7be3b), the multiplier written without
+self-instantiating modules (commit 6b82a2d, proved equal to the earlier
+code, `tests/README.rst` section 1.9), and the crossings' held answers
+kept across a reset of the core clock (commit 14ff265).
 
 ## Targets and results
 
-Every figure comes from `make signoff` run 139: the partition's from its
-run 046, the top's and the own checks' from run 139 itself (records in
-`runs/`, table in `runs/runs.csv`). Sign-off figures come from `signoff
-run` with extracted parasitics at SS, TT and FF and 5% OCV. IR figures
-are estimates, since each SRAM is taken at 4 mW.
+Every figure comes from `make signoff` run 139 (commit 31a29a1): the
+partition's from its run 046, the top's and the own checks' from run 139
+itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
+come from `signoff run` with extracted parasitics at SS, TT and FF and
+5% OCV. IR figures are estimates, since each SRAM is taken at 4 mW. The
+top's setup in run 139 was timed with no setup uncertainty at the
+partitions' `clk` pins (fixed in commit 68a13d8).
 
 | target | specification | measured (run 139) |
 |---|---|---|
 | core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.13 ps; top +5.83 ps in func and mbist, +136.39 ps in shift |
 | hold at FF, TT and SS | slack >= 0 | partition +2.97 ps (FF), +14.75 ps (TT), +29.78 ps (SS); top +8.52 ps (FF), +19.57 ps (TT), +32.65 ps (SS) |
 | port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 30.9 ps; top 33.4 ps (both at SS) |
-| clock-pin slew at TT | at most 60 ps | partition 27.6 ps; top 45.25 ps with the clock slew step (trial 140), 61.5 ps on one register in run 139 (1 of 6,403 pins) |
+| clock-pin slew at TT | at most 60 ps | partition 27.6 ps; **top 61.5 ps on one register (1 of 6,403 pins): missed** |
 | slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels; worst slew 273.0 ps (partition) and 289.4 ps (top) at SS |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 29 of 30 and 16 of 20, top 28 of 30 and 16 of 20 |
@@ -99,111 +82,74 @@ are estimates, since each SRAM is taken at 4 mW.
 | SLVT share | at most 32% of cells | partition 19.74%, top 21.12% (`make check-vt`) |
 | scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,822 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
 | power at the workload | (for IR) | partition 55.83 mW, top 462.4 mW with its partitions |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.571% VDD, 0.558% VSS (run 046); top 0.796% VDD, 1.095% VSS |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.571% VDD, 0.558% VSS; top 0.796% VDD, 1.095% VSS |
 | static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 1.698% VDD, 2.062% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
 | SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
 | MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
 | flat timing across both levels | slack >= 0 | setup +1.0 ps (slow); hold +3.0 ps (fast), +25.0 ps (slow); across the boundary hold +23 ps (fast), setup +203 ps (slow) (`make check-flat`) |
 
-## Closed
+## How the flow meets the limits
 
-- A core reset no longer changes an answer that another clock may be
-  taking. The crossing keeps the APB response, the BIST status copy and
-  the BIST-start refusal while only the core is in reset, and clears them
-  once the far end is seen in reset (commit 14ff265). An APB access open
-  when `rst_n` falls ends with the whole answer or with PSLVERR and
-  data 0. `tests/unit_top/cdc_reset_test.sv` checks it for `rst_n` at
-  each `clk` cycle of the hold, and fails on the earlier crossing.
-- Flat timing across the partitions' boundary meets hold: a partition's
-  timing view gives each input a hold constraint without the derates and
-  the same for any clock slew at its pin, and read one path 24.7 ps
-  better than flat timing in run 130 (-0.2 ps). The top's constraints
-  give hold checks at the partitions' inputs 25 ps more uncertainty, with
-  the reason written beside it (commit 516ce39); run 133 read +25 ps
-  across the boundary. Each partition's `clk` pin carries both a setup
-  (28 ps, the clock's) and a hold (33 ps) uncertainty, since an
-  uncertainty set on a pin replaces the clock's there for both checks.
-- The partition keeps its wiring out of the SRAM pin-edge strip: the
-  run-time abstract obstructs the strip again where no landing needs it,
-  and the partition ECO gives a slower flavour to data cells on paths
-  with under 2 ps of hold, which mends the hold miss that this option
-  left at route (commit 5e6d308).
-- The top routes clean, with a placement blockage under each M5 strap
-  pair (commit 9c4b9e6) and its fillers placed after the blockages are
-  removed (commit de8891d), and its DRC step clears the clock tree's
-  non-default rules on nets it does not route again (commit c2a752c).
+- The crossing keeps the APB response, the BIST status copy and the
+  BIST-start refusal while only the core is in reset, and clears them
+  once the far end is seen in reset (commit 14ff265).
+  `tests/unit_top/cdc_reset_test.sv` drops `rst_n` at each `clk` cycle
+  of the hold.
+- The top's constraints give hold checks at the partitions' `clk` pins
+  25 ps more uncertainty than the clock's (33 ps), since a partition's
+  timing view gives each input one hold constraint, without derates and
+  whatever the clock slew at its pin; the same pins carry the clock's
+  28 ps setup uncertainty (commits 516ce39 and 68a13d8,
+  `constraints/sce_top_clocks.sdc`).
+- Each partition timing view is written with one corner loaded
+  (`flow/scripts/sce_part_views.tcl`).
+- The partition's run-time abstract obstructs the SRAM pin-edge strip
+  where no landing needs it, and its ECO gives a slower flavour to data
+  cells on paths with under 2 ps of hold (commit 5e6d308).
+- The top places a blockage under each M5 strap pair (commit 9c4b9e6),
+  places its fillers after the blockages are removed (commit de8891d),
+  clears the clock tree's non-default rules on nets its DRC step routes
+  again (commit c2a752c), and keeps 23% of each layer for the detailed
+  router (commit 6464b67).
 - The partition's port skew, slew and control-input hold are met in the
   flow (commits c2d0316, 896127a, 51e9eda); the scan chains end on port
   registers near the mean clock arrival (commit 259e9b6).
 - The top's equivalence and RTL comparison prove every point, with the
-  scan chains on the RTL's partition pins and balanced within 0.4% of
-  their mean, and every register name kept (commits 6dde806 and
-  0c633b7).
-- The top's drc passes with the SRAM grid's vias given legal M4
-  enclosures (commit 3b03d9c), and its IR item passes on the abstract's
-  supply pieces (commit cb08c72); no `tool:` row is left.
-- Static IR is met at the power-virus window, in which every partition
-  evaluates while an R beat is taken on every `clk` cycle and which draws
-  31% more than the window of release 1.1: the partition's M5 straps lie
-  at 5.4 um, and the top's M5, M6 and M7 straps at 5.4 um (commit
-  cdd6cb2). No clock buffer is slowed for IR, and the SRAM clock taps put
-  no hold cell on an SRAM input (commit 92e3b89).
+  scan chains on the RTL's partition pins and every register name kept
+  (commits 6dde806 and 0c633b7).
+- The SRAM grid's vias have legal M4 enclosures (commit 3b03d9c), and
+  the top's IR item reads the abstract's supply pieces (commit cb08c72).
+- The partition's M5 straps lie at 5.4 um, and the top's M5, M6 and M7
+  straps at 5.4 um, for the power-virus window (commit cdd6cb2). No
+  clock buffer is slowed for IR, and the SRAM clock taps put no hold
+  cell on an SRAM input (commit 92e3b89).
 - The partition's ECO puts a buffer halfway along any wire still over
   the slew limit after its threshold-voltage pass
-  (`flow/scripts/sce_part_eco_slew.tcl`, commit d29880b); in run 137 it
-  mended one pin at 331 ps against 320 ps, and in run 139 found none.
-- The four-state check passes on the whole-top RTL with the recoded
-  multiplier.
+  (`flow/scripts/sce_part_eco_slew.tcl`); the top's ECO buffers any
+  register clock pin over the clock slew limit
+  (`flow/scripts/sce_top_eco_clock_slew.tcl`).
 
 ## Open
 
-- The top has not been signed off under its current constraints, which
-  give the partitions' `clk` pins the clock's 28 ps setup uncertainty
-  beside their 33 ps hold uncertainty (commit 68a13d8). Run 141 stopped
-  at the top's global route on one overflow, 25 wires against 24 M4
-  tracks at the die's south edge; with 23% kept for the detailed router
-  (commit 6464b67) global route ended with no overflow, detailed
-  routing ended with no violation, and `make top-eco` (its clock slew
-  step among them, the first `make signoff` to run it) left setup at
-  +6.39 ps and hold at +9.17 ps on the flow's extraction. On the
-  global-route database, the flow's estimate reads setup into the
-  partitions at +216.19 ps with the 28 ps uncertainty. The top's sign-off
-  had not ended when this was written: 21 of its items had passed, among
-  them `slack` (54 of 54; worst setup +7.2 ps at SS, hold +9.5 ps at FF),
-  `clocks` and `sdc`, and `routing`, `drc`, `lvs`, `ir`, `levels`,
-  `goals` and `record` had no result; nor had the own checks of the
-  routed top (`runs/141-make-signoff.rst`, sections 3 and 4).
-- No `make signoff` with the top's clock slew step (commit 205e0a3) has
-  yet passed: the signed-off top of trial 140 was made by running its
-  steps by hand on run 139's build, with the step at 4 threads where
-  `make top-eco` gives it `TOP_CORES`. Run 141 is the first to run the
-  step in `make top-eco` (no pin over the limit), and its sign-off had
-  not ended when this was written. No release is made until one passes.
+- The design is not signed off (section Status); `signoff/pending` lists
+  run 139's miss, `sce_top:clocks:slew/func/TT`.
 - The top's synthesized netlist holds 32.02% SLVT cells, over the limit
   that `make ci` applies to it where the top has no final database
   (`signoff/pending`); the final top holds 21.12% (run 139).
-- The top's tree step puts in many hold cells: 6,662 in run 139, 4,504 in run 136, 4,854
-  in run 135, 3,672 in run 133, 6,649 in run 130 (5,623 in run 129,
-  3,016 in run 119); why the count moves was not read, and the top took
-  75 min to build in run 139, 82 min in run 136 and 96 min in run 135, against 62 in run
-  133. Read by query on run 130's tree-step
-  database, 5,572 of its 6,607 HB4 delay cells lie on paths that end at
-  the scan-in pin of a top flop: the flow's view leaves `scan_en` free so
-  that shift paths get hold repair (`constraints/sce_top.sdc`), and
-  repairs them to its 20 ps hold margin. Some of these cells also sit on
-  functional paths: the routed top's worst setup before its ECO was
-  -53.18 ps in run 130 and -36.70 ps in run 133, through hold cells on
-  `u_dist/row_load_data`, which the ECO mends with faster flavours. Why
-  the count rose after run 119 was not read.
-- The top's clock tree drives partition 1's `clk` pin over a long wire
-  (35.6 ps of wire delay, 41 fF on its leaf buffer, run 130), whose slow
-  edge the partitions' views cannot see; the hold margin above covers it,
-  and no leaf buffer beside each partition's pin was tried.
-  On run 139's top the flow's extraction reads the edge at five
+- The top's tree step puts in from 3,016 to 6,662 hold cells in runs
+  119 to 139 (6,662 in run 139); why the count moves was not read. On
+  run 130's tree-step database, 5,572 of its 6,607 HB4 delay cells lie
+  on paths that end at the scan-in pin of a top flop: the flow's view
+  leaves `scan_en` free so that shift paths get hold repair
+  (`constraints/sce_top.sdc`), to its 20 ps hold margin. Some also sit
+  on functional paths, which the top's ECO mends with faster flavours.
+- On run 139's top the flow's extraction reads the edge at five
   partitions' `clk` pins at 81.8 to 124.1 ps at the slow corner
-  (`u_part_1` the slowest); sign-off's clock-pin item does not read
-  those pins, and `check-flat`, which times the partitions flat, passes.
+  (`u_part_1` the slowest, over a long top wire). Sign-off's clock-pin
+  item does not read those pins, the clock slew step leaves them out,
+  and `check-flat`, which times the partitions flat, passes. No leaf
+  buffer beside each partition's pin was tried.
 - Mutant survivors that only a unit test, a BIST run or a proof sees, and
   those that the specification leaves free, are listed in
   `tests/README.rst`, section 3.
