@@ -180,11 +180,11 @@ tests, `make formal`, the sign-off checks `lock`, `design`, `bench`,
 placement with its floorplan and scan checks, the top's synthesis,
 `signoff run --early` at both levels, the four-state reset check and the
 SLVT share, and the crossing's reset bench. A clean clone of commit
-81d7891 ran `.ci/run` with an empty HOME and an otherwise empty
+bc59661 ran `.ci/run` with an empty HOME and an otherwise empty
 environment (`env -i` with PATH alone, pyenv's Python 3.11 first on it,
-and `SIGNOFF_JOBS=4 FLOW_CORES=4 TOP_CORES=4` since a top sign-off shared
-the machine) and passed in 30 min 24 s (2026-12-31); a clean clone of
-31a29a1 passed the same way in 27 min 22 s beside run 139. With a PATH that leads to the system's Python 3.13 instead,
+and `SIGNOFF_JOBS=4 FLOW_CORES=4 TOP_CORES=4` since a top build at 8
+threads shared the machine) and passed in 48 min 57 s (2027-01-01).
+With a PATH that leads to the system's Python 3.13 instead,
 `.ci/run` stops at once, since pip refuses to install pytest there.
 
 | command | result |
