@@ -87,3 +87,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 140,2026-12-31,sce_top,signoff,6.35,0,8.48,0,0,5470,"trial: the clock slew step (205e0a3) by make top-stage, 4 threads, on run 139's top after its threshold-voltage ECO, then do-6_report do-gds and signoff run -j 8 with its own --out: SIGNOFF PASS, 29 checks; worst clock-pin edge 45.25 ps at TT (61.5 ps in run 139); IR 0.796% VDD, 1.095% VSS; 54 min"
 047,2026-12-31,sce_part,signoff,10.09,0,4.92,0,0,6056,"partition of make signoff run 141 (clean clone of 68a13d8, nothing reused), 11 threads beside .ci/run at 4 for 41 min, build 104 min, ECO 6 min: signoff --record -j 6: SIGNOFF PASS, 27 checks; IR 0.571% VDD, 0.556% VSS, 55.84 mW; same figures when run again in the resumed run; run 046 read +6.13/+2.97 ps from the same inputs, cause not read"
 141,2026-12-31,sce_top,grt,4.54,0,18.01,0,,,"make signoff in a clean clone of 68a13d8 (partitions' clk pins carry 28 ps setup beside 33 ps hold uncertainty), 11/8/6 threads: top global route stopped on 1 overflow (25 wires on 24 M4 tracks at the die's south edge, 19.54% in use); resumed at 6464b67 (23% layer adjustment) with part-build, part-eco and top-views reused: global route 0 overflow, 19.38% in use; figures are the flow's estimate on the global-route database (into partitions: setup +216.19 ps, hold +20.37 ps); detailed routing then clean after 27 passes, make top-eco setup +6.39/hold +9.17 ps on the flow's extraction, clock slew step found no pin over; top sign-off cut off when its session stopped, after coverage at 1,239 s; at 20:03 (21 items passed, slack 54 of 54 with worst setup +7.2 ps, hold +9.5 ps; routing, drc, lvs, ir, levels, goals, record pending), no verdict"
+048,2026-12-31,sce_part,signoff,10.09,0,4.92,0,0,6056,"partition of make signoff run 142 (clean clone of 201bbac, nothing reused), 11 threads, build 125 min, ECO 7 min: signoff --record -j 6: SIGNOFF PASS, 27 checks; clock-pin edge 26.6 ps; IR 0.571% VDD, 0.556% VSS, 55.84 mW; run 047's figures to the last digit"
+142,2027-01-01,sce_top,signoff,7.18,0,9.47,0,0,5453,"make signoff in a clean clone of 201bbac (clock slew step, 28 ps setup and 33 ps hold uncertainty on the partitions' clk pins, 23% global-route layer adjustment) with empty build/ and HOME under env -i, nothing reused, 11/8/6 threads, --record at both levels, 7 h 17 min: partition run 048 SIGNOFF PASS 27 checks; top SIGNOFF PASS 28 checks: clock-pin edge 31.9 ps at TT (0 of 6403 over), shift setup +164.84 ps, IR 0.815% VDD, 1.081% VSS, 462.2 mW; detailed route clean after 27 passes (2 h 3 min); clock slew step found no pin over; every own check passes, check-ir summed 1.732% VDD, 2.043% VSS at 1.25x; check-flat setup +6 ps, hold +5 ps, boundary hold +23 ps"

@@ -14,40 +14,24 @@ loads one 512-bit beat a cycle and stores one beat every 10 cycles. The specific
 register and port interface `doc/interface.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![Routed top level of run 137 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
+![Routed top level of run 142 (make top-route-image, variant eco), with the eight partitions, the spine and the mesh straps](doc/images/sce_top_route.png)
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` to finish is
-run 139, from a clean clone of commit 31a29a1 with an empty `build/` and
-HOME, nothing reused (`runs/136-make-signoff.rst`, section 5):
+The design is **signed off** by `make signoff` run 142, from a clean
+clone of commit 201bbac with an empty `build/` and HOME under `env -i`,
+nothing reused, `--record` at both levels (`runs/142-make-signoff.rst`):
 
-- The partition `sce_part` (its run 046) ends **SIGNOFF PASS**, 27
+- The partition `sce_part` (its run 048) ends **SIGNOFF PASS**, 27
   checks.
-- The top `sce_top` ends **SIGNOFF FAIL** on one item, `clocks`: the
-  clock pin of `u_dist/g_lane[1].lane_word[0]`, 49 um from its leaf
-  buffer, has a 61.531 ps edge at TT against the 60 ps limit (1 of 6,403
-  register clock pins). Its other 27 checks pass. The miss stands in
-  `signoff/pending`.
-- Every own check passes on run 139's build.
+- The top `sce_top` ends **SIGNOFF PASS**, 28 checks.
+- Every own check passes.
+- `runs/signoff.csv` holds the figures that both levels recorded.
 
-Three commits since run 139 change the top's flow and constraints, and
-no `make signoff` that holds all three has finished:
-
-- commit 205e0a3: `make top-eco` ends with a clock slew step
-  (`flow/scripts/sce_top_eco_clock_slew.tcl`), which buffers every top
-  register clock pin whose edge is over 60 ps at the slow corner;
-- commit 68a13d8: each partition's `clk` pin carries the clock's 28 ps
-  setup uncertainty beside its 33 ps hold uncertainty, since an
-  uncertainty set on a pin replaces the clock's there for both checks;
-- commit 6464b67: the top's global route keeps 23% of each routing
-  layer for the detailed router (`flow/scripts/sce_top_grt_layers.tcl`).
-
-Run 141 (`runs/141-make-signoff.rst`) was resumed on a partition built at
-an earlier commit and was cut off during the top's sign-off, so it has
-no top verdict. No release is made from this commit. Release 1.1 (commit
-516ce39, run 133) predates the current test window, the crossing repair
-and all three commits above.
+The commits after 201bbac change only the README, `signoff/pending` and
+the run records. Release 1.1 (commit 516ce39, run 133) predates the
+current test window, the crossing repair, the top's clock slew step and
+the setup uncertainty at the partitions' `clk` pins.
 
 The RTL was frozen at commit d19f247. Four changes have been made since,
 each for a report or a failing test: the sequencer's fold write-back
@@ -59,35 +43,34 @@ kept across a reset of the core clock (commit 14ff265).
 
 ## Targets and results
 
-Every figure comes from `make signoff` run 139 (commit 31a29a1): the
-partition's from its run 046, the top's and the own checks' from run 139
-itself (records in `runs/`, table in `runs/runs.csv`). Sign-off figures
-come from `signoff run` with extracted parasitics at SS, TT and FF and
-5% OCV. IR figures are estimates, since each SRAM is taken at 4 mW. The
-top's setup in run 139 was timed with no setup uncertainty at the
-partitions' `clk` pins (fixed in commit 68a13d8).
+Every figure comes from `make signoff` run 142 (commit 201bbac): the
+partition's from its run 048, the top's and the own checks' from run 142
+itself (record in `runs/142-make-signoff.rst`, table in
+`runs/runs.csv`). Sign-off figures come from `signoff run` with
+extracted parasitics at SS, TT and FF and 5% OCV. IR figures are
+estimates, since each SRAM is taken at 4 mW.
 
-| target | specification | measured (run 139) |
+| target | specification | measured (run 142) |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +6.13 ps; top +5.83 ps in func and mbist, +136.39 ps in shift |
-| hold at FF, TT and SS | slack >= 0 | partition +2.97 ps (FF), +14.75 ps (TT), +29.78 ps (SS); top +8.52 ps (FF), +19.57 ps (TT), +32.65 ps (SS) |
-| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 30.9 ps; top 33.4 ps (both at SS) |
-| clock-pin slew at TT | at most 60 ps | partition 27.6 ps; **top 61.5 ps on one register (1 of 6,403 pins): missed** |
-| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels; worst slew 273.0 ps (partition) and 289.4 ps (top) at SS |
+| core clock at SS, 5% OCV, 28 ps uncertainty | 937 ps, slack >= 0 | partition +10.09 ps; top +7.18 ps in func and mbist, +164.84 ps in shift |
+| hold at FF, TT and SS | slack >= 0 | partition +4.92 ps (FF), +14.79 ps (TT), +29.40 ps (SS); top +9.47 ps (FF), +18.89 ps (TT), +21.64 ps (SS) |
+| port-register skew (ASAP7: 5% of the period) | at most 46.85 ps | partition 29.7 ps; top 34.8 ps (both at SS) |
+| clock-pin slew at TT | at most 60 ps | partition 26.6 ps (5,137 pins); top 31.9 ps (6,403 pins) |
+| slew and capacitance | Liberty limits (320 ps) | 0 pins over at both levels; worst slew 262.8 ps (partition) and 281.6 ps (top) at SS |
 | round cycles, EVAL + FOLD at k = 9 | at most 1,320 | 1,308 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | pass at both levels; 100% of lines and branches; partition 29 of 30 and 16 of 20, top 28 of 30 and 16 of 20 |
-| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside), 42,652 placed |
-| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,162 placed |
+| partition cells (planned about 26,000) | sign-off ceiling 52,000 | 36,528 synthesized, 34,521 at sign-off's count (buffers and ties aside), 42,696 placed |
+| top cells (planned about 17,000) | sign-off ceiling 34,000 | 28,443 synthesized (partitions aside), 25,673 at sign-off's count, 38,086 placed |
 | outline | 340.2 x 68.04 um strip, 749.52 x 300.36 um die | 23,147 um2 and 225,126 um2, die-area goals met |
-| SLVT share | at most 32% of cells | partition 19.74%, top 21.12% (`make check-vt`) |
-| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,822 to 2,972 flops, one lockup latch, all flushed (`make check-scan`) |
-| power at the workload | (for IR) | partition 55.83 mW, top 462.4 mW with its partitions |
-| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.571% VDD, 0.558% VSS; top 0.796% VDD, 1.095% VSS |
-| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 1.698% VDD, 2.062% VSS (`make check-ir`; maps in `doc/integration.rst`, section 8.3) |
+| SLVT share | at most 32% of cells | partition 19.71%, top 21.03% (`make check-vt`) |
+| scan chains | flushed, longest within 10% of the mean | partition 4 chains of 1,284 to 1,285; top 16 chains of 2,822 to 2,972 flops, all flushed (`make check-scan`) |
+| power at the workload | (for IR) | partition 55.84 mW, top 462.2 mW with its partitions |
+| static IR drop at workload power | partition 0.8%, top 1.6% | partition 0.571% VDD, 0.556% VSS; top 0.815% VDD, 1.081% VSS |
+| static IR drop at 1.25 times the workload, both levels summed | 3% per rail | 1.732% VDD, 2.043% VSS (`make check-ir`) |
 | LVS, DRC, equivalence, RTL comparison, gate-level simulation | pass | pass at both levels |
 | SRAM pin-edge strip kept free | no partition shape in an SRAM outline off its pins | 0 shapes on all four SRAMs (`make check-sram-strip`) |
-| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit and a coupling fault found, clean run passes (`make check-gls`, `make check-bist`) |
-| flat timing across both levels | slack >= 0 | setup +1.0 ps (slow); hold +3.0 ps (fast), +25.0 ps (slow); across the boundary hold +23 ps (fast), setup +203 ps (slow) (`make check-flat`) |
+| MBIST and TAP on the final netlists | pass, faults found | MBIST over all 32 macros and the TAP runs pass under gate-level simulation; a stuck bit, a coupling fault and a row fault found, clean run passes (`make check-gls`, `make check-bist`) |
+| flat timing across both levels | slack >= 0 | setup +6 ps (slow); hold +5 ps (fast), +25 ps (slow); across the boundary hold +23 ps (fast), setup +134 ps (slow) (`make check-flat`) |
 
 ## How the flow meets the limits
 
@@ -132,13 +115,12 @@ partitions' `clk` pins (fixed in commit 68a13d8).
 
 ## Open
 
-- The design is not signed off (section Status); `signoff/pending` lists
-  run 139's miss, `sce_top:clocks:slew/func/TT`.
 - The top's synthesized netlist holds 32.02% SLVT cells, over the limit
   that `make ci` applies to it where the top has no final database
-  (`signoff/pending`); the final top holds 21.12% (run 139).
+  (`signoff/pending`); the final top holds 21.03% (run 142).
 - The top's tree step puts in from 3,016 to 6,662 hold cells in runs
-  119 to 139 (6,662 in run 139); why the count moves was not read. On
+  119 to 139 (6,662 in run 139; run 142's count was not read); why the
+  count moves was not read. On
   run 130's tree-step database, 5,572 of its 6,607 HB4 delay cells lie
   on paths that end at the scan-in pin of a top flop: the flow's view
   leaves `scan_en` free so that shift paths get hold repair
@@ -202,9 +184,9 @@ With a PATH that leads to the system's Python 3.13 instead,
 `make signoff` runs the partition's sign-off beside the top's build and
 the top's sign-off beside the own checks that read no sign-off output.
 Thread counts are pinned (`FLOW_CORES_SIGNOFF`, `TOP_CORES_SIGNOFF`,
-`SIGNOFF_PART_JOBS`). Run 139 took 3 h 57 min with 11, 8 and 6 threads on
-this machine's 15 cores (run 135: 4 h 0 min), with `--record` at both
-levels. A level whose figures have moved since
+`SIGNOFF_PART_JOBS`). Run 142 took 7 h 17 min with 11, 8 and 6 threads on
+a 15-core machine, with `--record` at both levels (run 139, on another
+machine: 3 h 57 min). A level whose figures have moved since
 `runs/signoff.csv` was written is run with `SIGNOFF_PART_FLAGS=--record`
 or `SIGNOFF_TOP_FLAGS=--record`; the record item is then not applicable
 and the file it writes is committed. `build/` holds every result and is not part of
