@@ -28,8 +28,8 @@ nothing reused, `--record` at both levels (`runs/142-make-signoff.rst`):
 - Every own check passes.
 - `runs/signoff.csv` holds the figures that both levels recorded.
 
-The commits after 201bbac change only the README, `signoff/pending` and
-the run records. Release 1.1 (commit 516ce39, run 133) predates the
+The commits after 201bbac change only the README, `signoff/pending`, the
+run records and the route picture. Release 1.1 (commit 516ce39, run 133) predates the
 current test window, the crossing repair, the top's clock slew step and
 the setup uncertainty at the partitions' `clk` pins.
 
